@@ -36,3 +36,8 @@ uncertainty_ns = [0.008, 0.028]
 [[goal]]
 figure = "bench_hypothesis_cycles"
 max = 6500
+
+# outline at RTL freeze: 192.24 x 127.44 um, the partition utilization of 54 % on the measured area
+[[goal]]
+figure = "die_area_um2"
+max = 24500

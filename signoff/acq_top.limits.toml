@@ -96,3 +96,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_hypothesis_cycles"
 max = 6500
+
+# outline at RTL freeze: 453.30 x 362.64 um, 1.25:1 around four partitions of 192.24 x 127.44 um
+[[goal]]
+figure = "die_area_um2"
+max = 164400
