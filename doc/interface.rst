@@ -423,10 +423,6 @@ Every ``acq_corr`` port is in the core clock domain. The partition's pins face t
      - out
      - 1
      - No accepted hypothesis still needs the current reference, so reference beats may be sent.
-   * - ``st_idle``
-     - out
-     - 1
-     - Nothing is pending or running.
    * - ``test_mode``, ``scan_en``
      - in
      - 1 each

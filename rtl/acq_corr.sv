@@ -28,7 +28,6 @@ module acq_corr
 
   output logic                        st_ingest_free,
   output logic                        st_ref_free,
-  output logic                        st_idle,
 
   input  logic                        test_mode,
   // chains are stitched after synthesis
@@ -247,8 +246,7 @@ module acq_corr
     .res_lag1              (res_lag1),
     .res_exponent          (res_exponent),
     .st_ingest_free        (st_ingest_free),
-    .st_ref_free           (st_ref_free),
-    .st_idle               (st_idle)
+    .st_ref_free           (st_ref_free)
   );
 
   assign scan_out = '0;

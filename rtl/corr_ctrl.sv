@@ -44,8 +44,7 @@ module corr_ctrl (
   output logic signed [7:0] res_exponent,
 
   output logic              st_ingest_free,
-  output logic              st_ref_free,
-  output logic              st_idle
+  output logic              st_ref_free
 );
 
   localparam int DEPTH = 3;
@@ -297,13 +296,10 @@ module corr_ctrl (
     if (!rst_n) begin
       st_ingest_free <= 1'b1;
       st_ref_free <= 1'b1;
-      st_idle <= 1'b1;
     end else begin
       st_ingest_free <= ~ingesting & ~cmd_valid & (free_count != 2'd0)
                         & (engine_running | (free_count >= 2'd2));
       st_ref_free <= (reference_state == REFERENCE_IDLE) & ~reference_beat & ~reference_in_use;
-      st_idle <= (queued == 2'd0) & ~cmd_valid & (reference_state == REFERENCE_IDLE)
-                 & ~reference_beat & ~engine_running & (drain == 4'd0);
     end
   end
 

@@ -15,7 +15,6 @@ module acq_corr_xstate_tb;
   logic res_valid;
   logic st_ingest_free;
   logic st_ref_free;
-  logic st_idle;
   logic [3:0] scan_out;
 
   acq_corr dut (
@@ -41,7 +40,6 @@ module acq_corr_xstate_tb;
     .res_exponent   (),
     .st_ingest_free (st_ingest_free),
     .st_ref_free    (st_ref_free),
-    .st_idle        (st_idle),
     .test_mode      (1'b0),
     .scan_en        (1'b0),
     .scan_in        (4'd0),
@@ -53,8 +51,8 @@ module acq_corr_xstate_tb;
     forever #(PERIOD_NS / 2) clk = !clk;
   end
 
-  logic [7:0] controls;
-  assign controls = {res_valid, st_ingest_free, st_ref_free, st_idle, scan_out};
+  logic [6:0] controls;
+  assign controls = {res_valid, st_ingest_free, st_ref_free, scan_out};
 
   int unknowns;
   int cycle;
@@ -63,8 +61,8 @@ module acq_corr_xstate_tb;
     if ((^controls) === 1'bx) begin
       unknowns++;
       if (unknowns <= 10) begin
-        $display("XSTATE FAIL: %s cycle %0d res_valid %b st_ingest_free %b st_ref_free %b st_idle %b scan_out %b",
-                 phase, cycle, res_valid, st_ingest_free, st_ref_free, st_idle, scan_out);
+        $display("XSTATE FAIL: %s cycle %0d res_valid %b st_ingest_free %b st_ref_free %b scan_out %b",
+                 phase, cycle, res_valid, st_ingest_free, st_ref_free, scan_out);
       end
     end
   endtask

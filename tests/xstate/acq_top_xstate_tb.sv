@@ -77,14 +77,12 @@ module acq_top_xstate_tb;
   logic [3:0] corr_res_valid;
   logic [3:0] corr_ingest_free;
   logic [3:0] corr_ref_free;
-  logic [3:0] corr_idle;
   logic [15:0] corr_scan_out;
   assign corr_res_valid = {dut.u_corr3.res_valid, dut.u_corr2.res_valid, dut.u_corr1.res_valid, dut.u_corr0.res_valid};
   assign corr_ingest_free = {dut.u_corr3.st_ingest_free, dut.u_corr2.st_ingest_free, dut.u_corr1.st_ingest_free,
                              dut.u_corr0.st_ingest_free};
   assign corr_ref_free = {dut.u_corr3.st_ref_free, dut.u_corr2.st_ref_free, dut.u_corr1.st_ref_free,
                           dut.u_corr0.st_ref_free};
-  assign corr_idle = {dut.u_corr3.st_idle, dut.u_corr2.st_idle, dut.u_corr1.st_idle, dut.u_corr0.st_idle};
   assign corr_scan_out = {dut.u_corr3.scan_out, dut.u_corr2.scan_out, dut.u_corr1.scan_out, dut.u_corr0.scan_out};
 
   logic checking;
@@ -115,7 +113,6 @@ module acq_top_xstate_tb;
       expect_known("u_corr.res_valid", corr_res_valid, 4);
       expect_known("u_corr.st_ingest_free", corr_ingest_free, 4);
       expect_known("u_corr.st_ref_free", corr_ref_free, 4);
-      expect_known("u_corr.st_idle", corr_idle, 4);
       expect_known("u_corr.scan_out", corr_scan_out, 16);
     end
   end

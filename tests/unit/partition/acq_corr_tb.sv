@@ -23,7 +23,6 @@ module acq_corr_tb;
   logic signed [7:0] res_exponent;
   logic        st_ingest_free;
   logic        st_ref_free;
-  logic        st_idle;
   logic [3:0]  scan_out;
 
   acq_corr dut (
@@ -31,7 +30,7 @@ module acq_corr_tb;
     .cmd_valid, .cmd_tag, .cmd_new_window, .cmd_block, .cmd_beats, .cmd_lags, .cmd_phase,
     .cmd_step,
     .res_valid, .res_tag, .res_peak0, .res_peak1, .res_lag0, .res_lag1, .res_exponent,
-    .st_ingest_free, .st_ref_free, .st_idle,
+    .st_ingest_free, .st_ref_free,
     .test_mode(1'b0), .scan_en(1'b0), .scan_in(4'd0), .scan_out
   );
 
@@ -169,7 +168,7 @@ module acq_corr_tb;
       end
     end
 
-    if (results == command_count && issued == command_count && st_idle && cycle > last_result + 20) begin
+    if (results == command_count && issued == command_count && st_ref_free && cycle > last_result + 20) begin
       $fwrite(log, "I %0d %0d\n", cycle, reference_during_samples);
       $fclose(log);
       $finish;
