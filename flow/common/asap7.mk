@@ -11,6 +11,7 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/common/synth_registers.tcl
 
 # timing corners for repair
 export CORNERS = slow fast
