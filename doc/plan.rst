@@ -467,8 +467,6 @@ Status              High when
 ``st_ref_free``     No reference load or transform is in progress and every accepted
                     hypothesis of the current window has finished reading set R. High after
                     reset.
-``st_idle``         No hypothesis is queued, no reference is in flight, the engine is idle
-                    and no result is pending.
 ==================  =======================================================================
 
 ``st_ingest_free`` asks for two free sets while the engine is idle, because the waiting
@@ -1035,10 +1033,10 @@ The RTL is frozen at commit ``52a5431``, the last change to ``rtl/`` (one regist
 core reset beside each group of users). Coverage then stood at 99.2 % of lines and 98.9 % of
 branches at the top and 99.4 % and 99.2 % in the partition, over the 90 % goal. From here on an
 RTL change needs a reason from a report, a review or a failing test, written in its commit.
-Two candidates are known. The partitions' ``st_idle`` output is left open at the top, where
-nothing reads it, and the partition's sequential check against the RTL cannot match the
-registers of the ingest's unpacked arrays by name (``signoff/pending``). The bench models in
-``models/`` are not RTL.
+One change followed. The partitions' ``st_idle`` output was read by nothing at the top,
+because the scheduler already learns that a search has ended from the result table
+(``settled``), so the output and its register were removed from ``corr_ctrl``. The bench
+models in ``models/`` are not RTL.
 
 Outline at freeze
 ~~~~~~~~~~~~~~~~~
@@ -1628,10 +1626,10 @@ is propagated.
 A session fails when a file is missing, when any read step prints a warning, when the
 instances of ``acq_corr`` are not exactly ``u_corr0`` to ``u_corr3``, when a driver has no
 parasitics or only some of them, and on negative setup or hold slack. A name in the SDC that
-matches nothing prints a warning, so it fails the session. Three warnings are expected and
-allowed. The kit's own Liberty files have timing groups on output pins (warning 1212), the
-tap cells have no timing view and link as black boxes, and ``st_idle`` of each partition is
-left open in the top, so its wire inside the partition has no net outside to join. The
+matches nothing prints a warning, so it fails the session. Two warnings are expected and
+allowed. The kit's own Liberty files have timing groups on output pins (warning 1212), and the
+tap cells have no timing view and link as black boxes. A partition port that the top leaves
+open would also be noted, with its wire inside the partition left untimed. The
 timer notes that the asynchronous clocks share no common period (warning 1010). That note is
 suppressed, because those crossings are bounded by ``set_max_delay`` in the SDC.
 
