@@ -19,10 +19,10 @@ export SYNTH_MEMORY_MAX_BITS = 8192
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
-# floorplan: 190.08 x 120.69 um core at 54 % of the placed area, one row of sites clear of
-# the die edge on each side
-export DIE_AREA = 0 0 192.24 122.85
-export CORE_AREA = 1.08 1.08 191.16 121.77
+# floorplan: the outline at RTL freeze, a 190.08 x 125.28 um core with one row of sites
+# clear of the die edge on each side
+export DIE_AREA = 0 0 192.24 127.44
+export CORE_AREA = 1.08 1.08 191.16 126.36
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/acq_corr/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/acq_corr/macros.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/acq_corr/pdn.tcl

@@ -29,8 +29,14 @@ set columns [list \
   [list [expr {$core_right - 2 * $ram_width - $channel}] R0] \
   [list [expr {$core_right - $ram_width}] R0]]
 
-# two high, flush with the north edge, leaving the south strip to the ingest logic
-set rows [list [expr {$core_top - 2 * $ram_height}] [expr {$core_top - $ram_height}]]
+# Two high at the north edge, leaving the south strip to the ingest logic. Each SRAM sits on
+# a multiple of 2.16 um, so that its pins lie on the M4 tracks (48 nm pitch) and its edges on
+# the rows. Stacked flush, the upper SRAM's lowest read-data pin left no legal M4 spacing to
+# the lower one's obstruction, so the two are kept 1.2 um apart.
+set grid 2.16
+set upper [expr {floor(($core_top - $ram_height) / $grid) * $grid}]
+set lower [expr {floor(($upper - $ram_height - 1.0) / $grid) * $grid}]
+set rows [list $lower $upper]
 
 set index 0
 foreach column $columns {

@@ -26,12 +26,15 @@ export GDS_ALLOW_EMPTY = fakeram.*|acq_pll
 
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PROJECT_DIR)/views/acq_pll_ss.lib $(CORR_VIEWS)/acq_corr_slow.lib
+# the partition's tree path, which the top's clock plan balances against
+export ACQ_PARTITION_VIEW = $(CORR_VIEWS)/acq_corr_slow.lib
+
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PROJECT_DIR)/views/acq_pll_ff.lib $(CORR_VIEWS)/acq_corr_fast.lib
 
-# floorplan: 1.25 to 1, derived in the plan from the partition outline
-export DIE_AREA = 0 0 441.774 353.43
-export CORE_AREA = 1.08 1.08 440.694 352.35
+# floorplan: the outline at RTL freeze, 1.25 to 1 around the four partitions
+export DIE_AREA = 0 0 453.30 362.64
+export CORE_AREA = 1.08 1.08 452.22 361.56
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/acq_top/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/acq_top/macros.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/acq_top/pdn.tcl
