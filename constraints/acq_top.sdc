@@ -41,6 +41,8 @@ set_input_delay {*}$outside -max 24000 $fe_inputs
 set_input_delay {*}$outside -min 0 $fe_inputs
 set_input_delay {*}$outside -max 9775 [get_ports {scan_in[21]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[21]}]
+set_output_delay {*}$outside -max 9775 [get_ports {scan_out[21]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[21]}]
 
 # register port and interrupt
 set reg_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] reg_rst_n}]
@@ -52,22 +54,28 @@ set_output_delay {*}$outside -max 1800 $reg_outputs
 set_output_delay {*}$outside -min 0 $reg_outputs
 set_input_delay {*}$outside -max 800 [get_ports {scan_in[20]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[20]}]
+set_output_delay {*}$outside -max 800 [get_ports {scan_out[20]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[20]}]
 
 # reset of the core and reference domains
 set outside [at_mean_arrival ref_clk]
 set_input_delay {*}$outside -max 8000 [get_ports {rst_n scan_in[19]}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_in[19]}]
+set_output_delay {*}$outside -max 8000 [get_ports {scan_out[19]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[19]}]
 
 # scan, 20 % of each chain's clock; chains 0 to 18 are in the core domain
 set core_chains {}
+set core_outputs {}
 for {set k 0} {$k <= 18} {incr k} {
   lappend core_chains "scan_in\[$k\]"
+  lappend core_outputs "scan_out\[$k\]"
 }
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 188 [get_ports $core_chains]
 set_input_delay {*}$outside -min 0 [get_ports $core_chains]
-set_output_delay {*}$outside -max 188 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 188 [get_ports $core_outputs]
+set_output_delay {*}$outside -min 0 [get_ports $core_outputs]
 set_input_delay {*}$outside -max 188 [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
 

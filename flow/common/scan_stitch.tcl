@@ -95,14 +95,21 @@ dict for {domain flops} $by_domain {
     set chain [concat [serpentine [lrange $strip 0 [expr {$half - 1}]] $band 0] \
       [serpentine [lrange $strip $half end] $band 1]]
 
-    # A chain must not end on the first stage of a synchronizer, so such a flop starts it instead.
-    if {[string match *stage1* [[lindex $chain end 0] getName]]} {
+    # A chain must not end on the first stage of a synchronizer, so such flops start it
+    # instead. A synchronizer's stages lie side by side, so more than one can be last.
+    set turns 0
+    while {[string match *stage1* [[lindex $chain end 0] getName]] && $turns < [llength $chain]} {
       set chain [concat [lrange $chain end end] [lrange $chain 0 end-1]]
+      incr turns
+    }
+    if {$turns == [llength $chain]} {
+      error "scan_stitch.tcl: chain [lindex $chains $i] holds only synchronizer first stages"
     }
     dict set chain_of [lindex $chains $i] $chain
   }
 }
 
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 dict for {k chain} $chain_of {
   set previous [[dict get $inputs $k] getNet]
   if {$previous eq "NULL"} {
@@ -117,12 +124,24 @@ dict for {k chain} $chain_of {
     set previous [[$inst findITerm QN] getNet]
   }
 
-  # The scan output leaves its tie for the chain's last flop. A port buffer in front of the
-  # tie goes too, because its dangling net keeps the port's name and reads as a second driver.
+  # The scan output leaves its tie for a buffer of its own, fed by the chain's last flop. An
+  # old port buffer in front of the tie goes too, because its dangling net keeps the port's
+  # name and reads as a second driver.
   set output [dict get $outputs $k]
   set old [$output getNet]
   $output disconnect
-  $output connect $previous
+  set buffer [odb::dbInst_create $block $port_buffer scan_out_buffer_$k]
+  set port_net [odb::dbNet_create $block scan_out_port_$k]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  $output connect $port_net
+  lassign [$output getFirstPinLocation] found x y
+  if {!$found} { lassign [[lindex $chain end 0] getLocation] x y }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+
+  # Timing-driven global placement starts by removing buffers, which would take this one too.
+  $buffer setDoNotTouch 1
   while {$old ne "NULL" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
     set pin [lindex [$old getITerms] 0]
     set driver [$pin getInst]
