@@ -140,8 +140,6 @@ dict for {k chain} $chain_of {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 
-  # Timing-driven global placement starts by removing buffers, which would take this one too.
-  $buffer setDoNotTouch 1
   while {$old ne "NULL" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
     set pin [lindex [$old getITerms] 0]
     set driver [$pin getInst]
