@@ -54,6 +54,7 @@ export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/acq_top/repair.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/acq_top/detail_place.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/acq_top/global_route.tcl
 
 # The platform gives M8 and M9 no resistance, which stops the final IR analysis (PSM-0021).
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/acq_top/final_report.tcl

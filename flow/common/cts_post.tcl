@@ -70,13 +70,19 @@ foreach entry $::acq_sram_clocks {
   puts "cts_post: [$macro getName]/clk by clkbuf_sram_$index from [$best getName], [expr {$best_distance / 1000.0}] um away"
   incr index
 }
-global_connect
-detailed_placement
 
 # Port delays now count from the tree's mean arrival.
 set ::clock_tree_built 1
 read_sdc $::env(ACQ_SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# the level's own clock plan, which times its changes
+if {[info exists ::env(ACQ_CLOCK_PLAN)] && $::env(ACQ_CLOCK_PLAN) ne ""} {
+  source $::env(ACQ_CLOCK_PLAN)
+}
+global_connect
+detailed_placement
 estimate_parasitics -placement
 
 repair_timing_helper

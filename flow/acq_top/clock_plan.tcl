@@ -1,0 +1,329 @@
+# Top clock plan after the tree builder: partition legs, spine delay line, gated branches
+
+# Hooks are sourced inside a procedure, so what the procedures below share is global.
+set ::plan_block [ord::get_db_block]
+set ::plan_dbu [$::plan_block getDbUnitsPerMicron]
+set block $::plan_block
+set dbu $::plan_dbu
+set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set stage [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc arrival {iterm} {
+  return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc refresh {} {
+  estimate_parasitics -placement
+}
+
+# flop clock pins below a net, through buffers only
+proc flop_pins {net} {
+  set pins {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend pending $output }
+      } elseif {[regexp {DFF|^SDF} $master] && [$iterm isClocked]} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+# clock gates below a net, through buffers only
+proc gates_below {net} {
+  set gates {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend pending $output }
+      } elseif {[string match ICG* $master]} {
+        lappend gates $inst
+      }
+    }
+  }
+  return $gates
+}
+
+proc mean_arrival {pins} {
+  return [mean [lmap pin $pins { arrival $pin }]]
+}
+
+# A buffer driven from input, at x y in um, with a clock net of its own on its output.
+proc add_buffer {name master input x y} {
+  set block $::plan_block
+  set dbu $::plan_dbu
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+proc move_loads {from to keep} {
+  foreach iterm [$from getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getInst] getName] in $keep} continue
+    $iterm disconnect
+    $iterm connect $to
+  }
+}
+
+proc location {inst} {
+  set dbu $::plan_dbu
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# nearest point to x on the line y that lies outside every macro and its 2 um margin
+proc free_x {x y} {
+  set block $::plan_block
+  set dbu $::plan_dbu
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] / double($dbu) - 2}] [expr {[$box yMin] / double($dbu) - 2}] \
+      [expr {[$box xMax] / double($dbu) + 2}] [expr {[$box yMax] / double($dbu) + 2}]]
+  }
+  for {set step 0} {$step < 200} {incr step} {
+    foreach candidate [list [expr {$x - $step}] [expr {$x + $step}]] {
+      set inside 0
+      foreach box $boxes {
+        lassign $box left bottom right top
+        if {$candidate > $left && $candidate < $right && $y > $bottom && $y < $top} { set inside 1 }
+      }
+      if {!$inside} { return $candidate }
+    }
+  }
+  error "clock_plan.tcl: no free place near $x $y"
+}
+
+# summary by group
+proc summary {label pins} {
+  set values [lmap pin $pins { arrival $pin }]
+  puts [format "clock_plan: %-28s %5d pins %7.1f %7.1f %7.1f ps" $label [llength $values] \
+    [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values]]
+}
+
+# partition latency from its slow view, midway between its shortest and longest tree path
+set view [open $::env(ACQ_PARTITION_VIEW)]
+set text [read $view]
+close $view
+if {![regexp {timing_type : min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> shortest] ||
+    ![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> longest]} {
+  error "clock_plan.tcl: no clock tree path in $::env(ACQ_PARTITION_VIEW)"
+}
+# A view of a real tree has both paths between the first buffer's delay and the insertion limit.
+if {$shortest < 50 || $longest > 595 || $longest < $shortest} {
+  error "clock_plan.tcl: partition clock tree path $shortest to $longest ps is not a plausible tree"
+}
+set partition_latency [expr {($shortest + $longest) / 2.0}]
+puts "clock_plan: partition tree path $shortest to $longest ps, latency taken as $partition_latency ps"
+
+# The tree builder's root buffer hangs on the end of the trunk, at the centre of the spine.
+set trunk_net [$block findNet $::acq_trunk_net]
+set root ""
+foreach iterm [$trunk_net getITerms] {
+  if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set root [$iterm getInst]
+  }
+}
+if {$root eq "" || [llength [$trunk_net getITerms]] != 2} {
+  error "clock_plan.tcl: the trunk's end $::acq_trunk_net does not feed one root buffer"
+}
+set root_net [[$root findITerm Y] getNet]
+lassign [location $root] root_x root_y
+
+# Partition legs: from the root buffer's input, a leg root on the line between the four clock
+# pins and one buffer on each column, which drives the clock pins above and below it, so that
+# all four legs are equal.
+set pins {}
+foreach entry $::acq_partition_clocks {
+  lappend pins [lindex $entry 0]
+}
+set xs {}
+set ys {}
+foreach pin $pins {
+  lassign [$pin getAvgXY] found x y
+  lappend xs [expr {$x / double($dbu)}]
+  lappend ys [expr {$y / double($dbu)}]
+}
+set centre_y [mean $ys]
+set columns [lsort -real -unique $xs]
+if {[llength $columns] != 2} { error "clock_plan.tcl: partition clock pins in [llength $columns] columns, 2 expected" }
+set leg_x [free_x [mean $columns] $centre_y]
+set leg_net [add_buffer clock_leg_root $strong $trunk_net $leg_x $centre_y]
+foreach column $columns side {west east} {
+  set column_net [add_buffer clock_leg_$side $strong $leg_net $column $centre_y]
+  foreach pin $pins x $xs {
+    if {$x == $column} { $pin connect $column_net }
+  }
+}
+puts [format "clock_plan: legs from (%.1f, %.1f) to columns at %.1f and %.1f um, pins at %.1f and %.1f um" \
+  $leg_x $centre_y {*}$columns [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
+
+# Branches that the line would leave late: the clock gates, whose flops sit behind a subtree
+# of their own, and the SRAMs' own buffers, whose load slowed the tree nets they hung on. Each
+# keeps the delay from its input pin to its sinks, measured before the line is built.
+refresh
+set branches {}
+foreach gate [gates_below $root_net] {
+  set sinks [flop_pins [[$gate findITerm GCLK] getNet]]
+  if {[llength $sinks]} { lappend branches [list $gate CLK $sinks] }
+}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_sram_* [$inst getName]]} continue
+  set sinks {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks $iterm }
+  }
+  lappend branches [list $inst A $sinks]
+}
+
+# Subtrees of the tree builder whose flops are off the spine's mean by more than 20 ps are
+# branches too, the largest such subtree on each path. The first pass found leaves behind a
+# long wire at the east end 35 ps late.
+set free [flop_pins $root_net]
+set middle [mean_arrival $free]
+set pending [list $root_net]
+set moved_flops {}
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match clkbuf_sram_* [$inst getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    set sinks [flop_pins $output]
+    if {![llength $sinks]} continue
+    if {abs([mean_arrival $sinks] - $middle) > 20} {
+      lappend branches [list $inst A $sinks]
+      lappend moved_flops {*}$sinks
+    } else {
+      lappend pending $output
+    }
+  }
+}
+puts "clock_plan: [expr {[llength $branches]}] branches, [llength $moved_flops] flops in subtrees off the mean"
+
+set branch_delay {}
+foreach branch $branches {
+  lassign $branch inst input sinks
+  dict set branch_delay [$inst getName] [expr {[mean_arrival $sinks] - [arrival [$inst findITerm $input]]}]
+}
+
+# Delay line: the spine's tree moves behind a line of buffers at its root until its free flops
+# are clocked with the partitions' flops.
+puts [format "clock_plan: root buffer input %.1f ps, output %.1f ps" [arrival [$root findITerm A]] [arrival [$root findITerm Y]]]
+set pin_arrival [mean_arrival $pins]
+set target [expr {$pin_arrival + $partition_latency}]
+set moved {}
+foreach pin $moved_flops { dict set moved $pin 1 }
+set free {}
+foreach pin [flop_pins $root_net] {
+  if {![dict exists $moved $pin]} { lappend free $pin }
+}
+summary "spine flops before line" $free
+puts [format "clock_plan: partition pins at %.1f ps, their flops at %.1f ps, spine flops at %.1f ps" \
+  $pin_arrival $target [mean_arrival $free]]
+set taps [list $trunk_net $root_net]
+set end_net $root_net
+for {set k 0} {$k < 16} {incr k} {
+  if {[mean_arrival $free] >= $target - 10} break
+  set net [add_buffer clock_line_$k $stage $end_net [expr {$root_x + 1.5 * ($k + 1)}] $root_y]
+  move_loads $end_net $net [list clock_leg_root clock_line_$k]
+  lappend taps $net
+  set end_net $net
+  refresh
+}
+set spine_arrival [mean_arrival $free]
+puts [format "clock_plan: %d line buffers, spine flops at %.1f ps against %.1f ps" [expr {[llength $taps] - 1}] \
+  $spine_arrival $target]
+
+# Each branch is fed from the tap that clocks its sinks with the free flops, through a buffer
+# at the tap and one beside the branch. The first choice assumes 40 ps for the two, and two
+# rounds of correction move a branch that is off by more than half a line step.
+set feeds {}
+foreach branch $branches {
+  lassign $branch inst input sinks
+  set wanted [expr {$spine_arrival - [dict get $branch_delay [$inst getName]] - 40}]
+  set best 0
+  for {set k 0} {$k < [llength $taps]} {incr k} {
+    set here [arrival [[lindex $taps $k] getFirstOutput]]
+    set there [arrival [[lindex $taps $best] getFirstOutput]]
+    if {abs($here - $wanted) < abs($there - $wanted)} { set best $k }
+  }
+  lassign [location $inst] x y
+  set pin [$inst findITerm $input]
+  $pin disconnect
+  set index [llength $feeds]
+  set tap_net [lindex $taps $best]
+  lassign [location [[$tap_net getFirstOutput] getInst]] tap_x tap_y
+  set branch_net [add_buffer clock_branch_$index $stage $tap_net [expr {$tap_x + 1.5}] [expr {$tap_y + 1.0}]]
+  set feed_net [add_buffer clock_feed_$index $strong $branch_net [expr {$x - 1.5}] $y]
+  $pin connect $feed_net
+  lappend feeds [list $sinks clock_branch_$index $best]
+}
+refresh
+
+set line_step 20.0
+if {[llength $taps] > 2} {
+  set line_step [expr {([arrival [$end_net getFirstOutput]] - [arrival [$root_net getFirstOutput]]) / ([llength $taps] - 2)}]
+}
+for {set round 0} {$round < 2} {incr round} {
+  set moved 0
+  set updated {}
+  foreach entry $feeds {
+    lassign $entry sinks branch best
+    set error [expr {[mean_arrival $sinks] - [mean_arrival $free]}]
+    set other [expr {$best - round($error / $line_step)}]
+    set other [expr {max(0, min([llength $taps] - 1, $other))}]
+    if {$other != $best && abs($error) > $line_step / 2} {
+      set input [[$block findInst $branch] findITerm A]
+      $input disconnect
+      $input connect [lindex $taps $other]
+      set best $other
+      incr moved
+    }
+    lappend updated [list $sinks $branch $best]
+  }
+  set feeds $updated
+  refresh
+  if {!$moved} break
+}
+
+summary "spine flops" $free
+foreach branch $branches {
+  lassign $branch inst input sinks
+  summary [$inst getName] $sinks
+}
+summary "partition pins" $pins
+puts [format "clock_plan: partition flops near %.1f ps" [expr {[mean_arrival $pins] + $partition_latency}]]
