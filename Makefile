@@ -30,23 +30,25 @@ endef
 # stage inputs
 corr_sources = $(shell $(call orfs,acq_corr) print-VERILOG_FILES | sed -n 's/^VERILOG_FILES: //p')
 top_sources = $(shell $(call orfs,acq_top) print-VERILOG_FILES | sed -n 's/^VERILOG_FILES: //p')
-common_synth = flow/common/asap7.mk
+common_synth = flow/common/asap7.mk flow/common/synth_registers.tcl
 common_floorplan = flow/common/scan_swap.tcl flow/common/tapcell.tcl
 common_place = flow/common/scan_stitch.tcl flow/common/global_connect.tcl
 common_cts = flow/common/layout.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl
 
 $(eval $(call hash_rule,acq_corr,synth,$$(corr_sources) flow/acq_corr/config.mk $(common_synth),$(DONT_USE)))
-$(eval $(call hash_rule,acq_corr,floorplan,constraints/acq_corr.sdc $(common_floorplan) flow/acq_corr/pins.tcl flow/acq_corr/macros.tcl flow/acq_corr/pdn.tcl))
+$(eval $(call hash_rule,acq_corr,floorplan,constraints/acq_corr.sdc constraints/acq_corr_flow.sdc $(common_floorplan) flow/acq_corr/pins.tcl flow/acq_corr/macros.tcl flow/acq_corr/pdn.tcl))
 $(eval $(call hash_rule,acq_corr,place,$(common_place)))
 $(eval $(call hash_rule,acq_top,synth,$$(top_sources) flow/acq_top/config.mk $(common_synth),$(DONT_USE)))
-$(eval $(call hash_rule,acq_top,floorplan,constraints/acq_top.sdc $(corr_views)/acq_corr.lef $(corr_views)/acq_corr_slow.lib $(corr_views)/acq_corr_fast.lib $(common_floorplan) flow/acq_top/pins.tcl flow/acq_top/macros.tcl flow/acq_top/pdn.tcl flow/acq_top/pdn_pll.tcl))
+$(eval $(call hash_rule,acq_top,floorplan,constraints/acq_top.sdc constraints/acq_top_flow.sdc $(corr_views)/acq_corr.lef $(corr_views)/acq_corr_slow.lib $(corr_views)/acq_corr_fast.lib $(common_floorplan) flow/acq_top/pins.tcl flow/acq_top/macros.tcl flow/acq_top/pdn.tcl flow/acq_top/pdn_pll.tcl))
 $(eval $(call hash_rule,acq_top,place,$(common_place) flow/acq_top/global_place.tcl flow/acq_top/repair.tcl flow/acq_top/detail_place.tcl))
 $(eval $(call hash_rule,acq_corr,cts,constraints/acq_corr_flow.sdc $(common_cts)))
-$(eval $(call hash_rule,acq_top,cts,constraints/acq_top_flow.sdc $(common_cts)))
+$(eval $(call hash_rule,acq_top,cts,constraints/acq_top_flow.sdc $(common_cts) flow/acq_top/clock_trunk.tcl flow/acq_top/clock_plan.tcl flow/acq_top/global_route.tcl))
 
 # Each stage runs the flow's own steps unconditionally, from the saved database of the
 # stage before it. The SDC enters at the floorplan, so that a change of constraints does
-# not repeat synthesis, whose clock period is set in config.mk.
+# not repeat synthesis, whose clock period is set in config.mk. The layout takes the flow's
+# SDC from there on, so that scan enable is buffered and its shift paths repaired from
+# placement.
 define stage_rules
 $(BUILD)/$(1)/stamps/synth.done: $(BUILD)/$(1)/stamps/synth.hash
 	$(call orfs,$(1)) clean_synth
@@ -54,7 +56,7 @@ $(BUILD)/$(1)/stamps/synth.done: $(BUILD)/$(1)/stamps/synth.hash
 	touch $$@
 
 $(BUILD)/$(1)/stamps/floorplan.done: $(BUILD)/$(1)/stamps/synth.done $(BUILD)/$(1)/stamps/floorplan.hash
-	cp constraints/$(1).sdc $(call results,$(1))/1_synth.sdc
+	echo 'source $(CURDIR)/constraints/$(1)_flow.sdc' > $(call results,$(1))/1_synth.sdc
 	$(call orfs,$(1)) do-floorplan
 	touch $$@
 
@@ -115,10 +117,13 @@ acq_corr-check-floorplan acq_top-check-floorplan: %-check-floorplan: %-place
 	  openroad -exit -no_splash scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/$*/check_floorplan.log | grep -E '^(pass|FAIL|util|check)'; \
 	  exit $${PIPESTATUS[0]}
 
-# Views of the partition for the top, one corner a session: from the placed database in CI,
-# from the routed one with its extracted parasitics for sign-off (VIEW_STAGE=final), or from the
-# clock tree stage while the partition is being routed (VIEW_STAGE=cts)
-VIEW_STAGE ?= place
+# Views of the partition for the top, one corner a session: from the routed database with its
+# extracted parasitics once the partition has been routed, from the placed one before that (as in
+# CI), or from the clock tree stage while the partition is being routed (VIEW_STAGE=cts).
+# The placed partition still takes its clock and scan enable on single unbuffered nets, which
+# its views give as input pins of about 0.8 pF and 6 pF. A routed top must not be timed on
+# those, so the default follows the partition's stamp rather than a fixed stage.
+VIEW_STAGE ?= $(if $(wildcard $(BUILD)/acq_corr/stamps/final.done),final,place)
 view_odb_place = 3_place.odb
 view_odb_cts = 4_cts.odb
 view_odb_final = 6_final.odb
@@ -136,7 +141,9 @@ $(corr_views)/acq_corr_%.lib: $(BUILD)/acq_corr/stamps/$(VIEW_STAGE).done $(BUIL
 	  VIEW_SDC=constraints/acq_corr.sdc VIEW_LIBS="$(call libs,acq_corr,$(view_libs_$*))" VIEW_NAME=acq_corr VIEW_DIR=$(@D) \
 	  FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash flow/common/views.tcl > $(@D)/views_$*.log 2>&1 \
 	  || { tail -20 $(@D)/views_$*.log; exit 1; }
-$(BUILD)/acq_top/stamps/synth.hash: $(corr_views)/acq_corr_slow.lib $(corr_views)/acq_corr_fast.lib
+# Sign-off reads the typical view too, so all three come from the same stage.
+$(BUILD)/acq_top/stamps/synth.hash: $(corr_views)/acq_corr_slow.lib $(corr_views)/acq_corr_typical.lib \
+  $(corr_views)/acq_corr_fast.lib
 
 # layout pictures of the placed levels
 level_lefs = $(shell $(call orfs,$(1)) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed -n 's/^[A-Z_]*: //p')
@@ -192,6 +199,9 @@ include flow/common/checks.mk
 
 # flat timing, clock tree, SLVT share, utilization and channels
 include flow/common/ownchecks.mk
+
+# views for chip integration and the partition's port budgets
+include flow/common/handoff.mk
 
 clean:
 	rm -rf $(BUILD)/acq_corr $(BUILD)/acq_top $(BUILD)/signoff

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Bad inputs for the flat timing, clock tree, SLVT and utilization scripts
+# Bad inputs for the flat timing, clock tree, SLVT, utilization and port budget scripts
 
 cd "$(dirname "$0")/../.."
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
@@ -92,9 +92,10 @@ else
   touch $work/failed
 fi
 
-# Flat timing: a missing top SPEF, a partition SPEF cut in half and an SDC name that
-# matches nothing, each in a session of its own. The timer reads a cut SPEF without
-# an error, so it is the annotation count that fails.
+# Flat timing: a missing top SPEF, a partition SPEF without the second half of its nets
+# and an SDC name that matches nothing, each in a session of its own. The SPEF is cut
+# before a *D_NET line, because a net cut in the middle fails the read and not the
+# annotation count.
 flat_timing() {
   local name=$1 top_spef=$2 partition_spef=$3 sdc=$4
   FLAT_MODE=func FLAT_CORNER=slow FLAT_REPORTS=$work/flat_$name FLAT_SDC=$sdc \
@@ -105,7 +106,8 @@ flat_timing() {
     sta -no_splash -exit scripts/flat_timing.tcl
 }
 lines=$(wc -l < $partition/6_final.spef)
-head -n $(( lines / 2 )) $partition/6_final.spef > $work/partition_truncated.spef
+awk -v half=$(( lines / 2 )) 'NR >= half && /^\*D_NET / { exit } { print }' \
+  $partition/6_final.spef > $work/partition_truncated.spef
 cp constraints/acq_top.sdc $work/misspelt.sdc
 echo 'set_false_path -hold -to [get_ports reg_rdata_out]' >> $work/misspelt.sdc
 expect flat_missing_spef fail "no file $work/no_such.spef" flat_timing missing $work/no_such.spef $partition/6_final.spef constraints/acq_top.sdc
@@ -113,6 +115,47 @@ expect flat_truncated_spef fail "parasitics slow func: [0-9]+ unannotated" \
   flat_timing truncated $top/6_final.spef $work/partition_truncated.spef constraints/acq_top.sdc &
 expect flat_misspelt_sdc fail "read misspelt.sdc" \
   flat_timing misspelt $top/6_final.spef $partition/6_final.spef $work/misspelt.sdc &
+
+# Port budgets: a missing top SPEF, and the partition's input budget moved to just past
+# and just inside the broadcast setup margin of u_corr0 at SS
+views=${PARTITION_VIEWS:-build/acq_corr/views}
+library_list() {
+  make -s --no-print-directory -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/$1/config.mk CORR_VIEWS=$views \
+    print-SLOW_LIB_FILES | sed 's/^SLOW_LIB_FILES: //'
+}
+port_budgets() {
+  local name=$1 top_spef=$2 partition_sdc=$3
+  local reports=$work/budgets_$name
+  BUDGET_STEP=partition BUDGET_MODE=func BUDGET_CORNER=slow BUDGET_REPORTS=$reports \
+    BUDGET_PARTITION_LIBS="$(library_list acq_corr)" BUDGET_PARTITION_SDC=$partition_sdc \
+    BUDGET_PARTITION_NETLIST=$partition/6_final.v BUDGET_PARTITION_SPEF=$partition/6_final.spef \
+    sta -no_splash -exit scripts/port_budgets.tcl || return 1
+  BUDGET_STEP=top BUDGET_MODE=func BUDGET_CORNER=slow BUDGET_REPORTS=$reports \
+    BUDGET_TOP_LIBS="$(library_list acq_top)" BUDGET_TOP_SDC=constraints/acq_top.sdc \
+    BUDGET_TOP_NETLIST=$top/6_final.v BUDGET_TOP_SPEF=$top_spef BUDGET_PARTITION_FIGURES=$reports/partition.tsv \
+    sta -no_splash -exit scripts/port_budgets.tcl
+}
+expect budgets_missing_spef fail "no file $work/no_such.spef" \
+  port_budgets missing $work/no_such.spef constraints/acq_corr.sdc &
+port_budgets baseline $top/6_final.spef constraints/acq_corr.sdc > $work/budgets_baseline.log 2>&1
+if [[ $(grep -E '^(PASS|FAIL) setup u_corr0 broadcast' $work/budgets_baseline.log) =~ ^PASS.*:\ \+([0-9]+)\.[0-9]\ ps ]]; then
+  margin=${BASH_REMATCH[1]}
+  for verdict in pass fail; do
+    [ $verdict = pass ] && budget=$(( 376 - margin ))
+    [ $verdict = fail ] && budget=$(( 376 - margin - 1 ))
+    sed "s/-max 376 \$data_inputs/-max $budget \$data_inputs/" constraints/acq_corr.sdc > $work/budget_$verdict.sdc
+    if cmp -s constraints/acq_corr.sdc $work/budget_$verdict.sdc; then
+      echo "FAIL budgets: the input budget of constraints/acq_corr.sdc was not found to edit"
+      touch $work/failed
+      continue
+    fi
+    expect budgets_tight_$verdict $verdict "setup u_corr0 broadcast slow func" \
+      port_budgets tight_$verdict $top/6_final.spef $work/budget_$verdict.sdc &
+  done
+else
+  echo "FAIL budgets: no broadcast setup margin to tighten, see $work/budgets_baseline.log"
+  touch $work/failed
+fi
 wait
 
 [ ! -e $work/failed ]
