@@ -1111,37 +1111,63 @@ Clock tree
 ~~~~~~~~~~
 
 ``core_clk`` leaves the PLL in the south-west corner, passes the bypass mux beside it and runs
-up the west column to the spine centre, and from there to the four partition clock pins and the
-spine. The insertion delay from the PLL pin to any flop or SRAM must stay under 595 ps, with
-100 ps of skew across both levels.
+up the west column to the centre of the spine. There it splits into the legs to the four
+partition clock pins and the spine's own tree. The insertion delay from the PLL pin to any flop
+or SRAM must stay under 595 ps, with 100 ps of skew across both levels. The requirements warn
+against a long unshared tree, so the trunk is shared by every sink up to the spine centre, and
+the two sides split only there.
 
-==========================================  ==================================
-Part of the tree                            Insertion budget
-==========================================  ==================================
-PLL pin to the partition clock pins         395 ps
-partition clock pin to its flops and SRAMs  200 ps
-PLL pin to the top's flops and SRAMs        595 ps, balanced to the partitions
-==========================================  ==================================
+=================================================  ===============  =========================
+Segment (SS)                                       Budget           Trial on the first pass
+=================================================  ===============  =========================
+PLL pin to the bypass mux output                   50 ps            46 ps
+Trunk to the spine centre, three BUFx12f           130 ps           133 ps
+Legs to the four partition clock pins              110 ps           108 ps
+Partition tree, clock pin to its flops and SRAMs   200 ps           166 to 323 ps
+Spine: root buffer, delay line and its tree        the partitions'  512 to 582 ps in all
+                                                   flops' mean
+Any sink, from the PLL pin                         595 ps
+=================================================  ===============  =========================
 
-The spine's leaves are delayed to match the partitions, because an early spine and a late
-partition cost hold on the broadcast and setup on the results. The tree builder takes each
-partition's own latency from its timing view (the clock tree path of its clock pin) and balances
-against it.
+The trial ran the hooks on the first pass's placed top with the routed partition's views and
+placement parasitics. Its partition tree path still had the SRAMs 100 ps behind the flops,
+which the next build of the partition removes.
+
+The tree is built in three steps.
+
+* Ahead of the tree builder, ``flow/acq_top/clock_trunk.tcl`` lays a trunk of BUFx12f from the
+  mux output up the west column and east along the spine to the centre of the spine's sinks,
+  one buffer every 90 um. The tree builder then roots its tree there. Its own repair of the long
+  root wire had put two buffers there and left the mux driving 46 um with a 136 ps edge.
+* The partition clock pins and the SRAM clock pins leave the net before the tree is built.
+  The partition pins get an H of their own from the trunk's end: a leg root halfway between
+  the two columns of pins and one BUFx12f on each column, which drives the pin above and the
+  pin below it. All four legs are then equal, so one partition budget holds in all four
+  placements.
+* After the tree, ``flow/acq_top/clock_plan.tcl`` moves the spine's tree behind a line of BUFx8
+  at its root until its free flops are clocked with the partitions' flops, at the clock pin
+  arrival plus the midpoint of the partition view's tree path. Each clock gate, each SRAM clock
+  buffer and each subtree whose flops sit more than 20 ps off the spine's mean is then fed from
+  the line tap that brings its sinks to the mean, through a buffer at the tap and one beside it.
+  Gated branches are therefore balanced without chains of delay buffers.
+
+The split costs on-chip variation. A path between a spine flop and a partition flop shares only
+the trunk, and each side has about 280 ps of its own (legs and partition tree, or line and
+spine tree). With 5 % derates on both sides that is about 28 ps of setup and of hold that the
+repair must cover, against nearly nothing for paths inside one side.
 
 Both levels build their trees with SLVT buffers (BUFx4, BUFx8 and BUFx12f) and estimate clock
-wires on M5, whose resistance is a third of the platform's default clock wire. Two hooks around
-the tree builder handle what it would get wrong:
+wires on M5, whose resistance is a third of the platform's default clock wire. Global routing
+keeps the top's clock nets on M4 to M7, where that estimate holds. The first pass routed them
+mostly on M2 and M3.
 
-* The SRAM clock pins are taken off the clock net before the tree is built and hung on the
-  register tree afterwards, because the tree builder otherwise puts them on a macro tree of their
-  own, clocked well ahead of the flops. Each SRAM gets a buffer of its own beside its clock pin,
-  fed from the nearest leaf of its root. The pins lie on the SRAMs' edges, up to 100 um from any
-  leaf driver, and straight on the leaf they arrived 200 ps after the flops with a slow edge
-  (``runs/corr_cts_1.rst``).
-* The placer pulls the bypass mux to the middle of its sinks, and the tree builder moves the
-  driver of the clock net to the root of its tree. At the top the mux is put beside the PLL's
-  output after global placement and held there once legalized, so that the trunk starts at the
-  corner. In the spine it left 170 ps ahead of the tree (``runs/top_cts_1.rst``).
+In the partition the SRAM clock pins are taken off the clock net before the tree is built and
+hung on the register tree afterwards, because the tree builder otherwise puts them on a macro
+tree of their own, clocked well ahead of the flops. Each SRAM gets a buffer of its own beside
+its clock pin, fed from the net one level above the nearest leaf. Straight on the leaf they
+arrived 200 ps after the flops with a slow edge (``runs/corr_cts_1.rst``). At the top the
+bypass mux is put beside the PLL's output after global placement and held there once
+legalized, so that the trunk starts at the corner (``runs/top_cts_1.rst``).
 
 After the tree the hook reads the flow SDC again with the tree built, so that the port delays
 follow the mean clock arrival, and repairs setup and hold before routing.
