@@ -1244,7 +1244,11 @@ Top power grid
 
 The top's grid has two parts. The core grid carries ``VDD`` and ``VSS`` from the M1 and M2
 rails through M5, M6 and M7 up to M8 and M9 straps of 1.6 um on an 8.75 um pitch, which span
-the die. The PLL area is the PLL and its 8 um keep-out (44 x 36 um in the south-west corner).
+the die. The M7 pairs repeat at half that pitch, so that each rail has an M7 strap under or
+beside every M9 strap of its own. With one pair per pitch only ``VDD`` lay under its M9, and
+``VSS`` current ran 3.5 um along M8 at every crossing, which read 2.41 % of drop on ``VSS``
+against 1.86 % on ``VDD`` in the first pass. On that routed top with the grid redrawn,
+sign-off's ``ir`` check read 1.59 % and 1.92 %. The PLL area is the PLL and its 8 um keep-out (44 x 36 um in the south-west corner).
 There the PLL grid carries ``VDD_PLL`` and ``VSS`` instead, and the core grid is kept out of it
 on every layer from M5 up, so the two supplies can never touch. The PLL area is a region
 voltage domain in pdngen, which is what keeps the core straps off it.
