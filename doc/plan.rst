@@ -1449,6 +1449,48 @@ kit's models do. An earlier snapshot read each word once and took its four beats
 output, which passed with a holding model and failed nine of ten runs under the sign-off command.
 Each beat now reads its word, and ``signoff run --only bench`` passes every run.
 
+Partition testbench
+~~~~~~~~~~~~~~~~~~~
+
+The partition's ports allow sequences that the top never makes. The top holds ``cmd_lags``
+through a search, never arranges for an ingest to end with the hypothesis ahead of it, and never
+interleaves reference beats with a sample stream. ``tb/acq_corr_tb.sv`` drives ``acq_corr`` alone
+through its ports, following the port rules of the interface document, and is registered as an
+extra bench in ``signoff/acq_corr.toml``, so it counts for the partition's coverage and mutants.
+Its cases are in ``tests/cases/partition_queue`` and ``tests/cases/partition_mixed``, written by
+``python3 -m model.gen_partition_cases`` with every expected result from ``model/corr.py``.
+
+Every result must equal the model's, in command order, and the ``res_*`` outputs must hold
+between results. ``st_ingest_free`` must be low from four cycles after a command to its last
+beat, ``st_ref_free`` from four cycles after the first reference beat to the last, and both must
+be high after reset. In every cycle without a command or a beat the other command and broadcast
+inputs carry random values.
+
+======================  =========================================================  =========
+Run                     Checks                                                     Wall time
+======================  =========================================================  =========
+``queue``               B = 4, twelve hypotheses in window 0 and two in window 1,  0.24 s
+                        ``cmd_lags`` from 1 to 512, changed between commands.
+                        The first three give the interval between results and
+                        the latency from the last beat to the result. From these
+                        the bench times the ingests of the next nine to end from
+                        four cycles before to two cycles after the end of the
+                        hypothesis ahead of each, one of them in the same cycle.
+                        Neighbours differ in input shift. The next window's
+                        reference waits for ``st_ref_free``
+``mixed``               B = 1, 2, 3, 5, 16, 48, 49 and 64 in three windows,        0.19 s
+                        captures of 1, 20 and 37 beats, reference beats
+                        interleaved with sample beats, an all-zero reference
+``mixed +reset=20000``  the same, with ``rst_n`` low for four cycles in the        0.22 s
+                        middle of the B = 49 ingest, after which the list starts
+                        again
+======================  =========================================================  =========
+
+A reference that waits for set R also checks when ``st_ref_free`` rises. The old window's last
+hypothesis releases set R 2,899 cycles after it starts and gives its result 5,567 cycles after
+it starts, so the status must rise between 2,664 and 2,668 cycles before that result. The runs
+see 2,666.
+
 Sign-off
 ~~~~~~~~
 
@@ -1481,10 +1523,11 @@ scan            every scan flop on exactly one chain from ``scan_in[k]`` to ``sc
 ==============  ============================================================================
 
 Mutants are drawn by the sign-off command over the RTL of each level, with the same bench (seen through
-``u_corr0`` for the partition). The first draw at the top caught 25 of 30 over all modules and 17 of 20 in
-control logic, and its survivors led to the ``full_snapshot`` and ``test_mode`` runs, the B = 3 case and a
-capture started during ``fe_rst_n``. Later survivors led to the checks below, each riding on the run
-whose subject it shares.
+``u_corr0`` for the partition), and the partition's draw also runs the partition testbench. The
+first draw at the top caught 25 of 30 over all modules and 17 of 20 in control logic, and its
+survivors led to the ``full_snapshot`` and ``test_mode`` runs, the B = 3 case and a capture started
+during ``fe_rst_n``. Later survivors led to the checks below, each riding on the run whose subject
+it shares.
 
 The top bench keeps its twelve runs, and each new check rides on the run whose subject it
 shares. Five generated cases are new, and ``python3 -m model.gen_cases`` writes them once their
@@ -1554,10 +1597,16 @@ the shift of zero for a largest point magnitude of 8,192 or more in ``corr_inges
 reached, because a data point is the sum of at most 2 x 64 wiped samples of magnitude 42 or
 less, which stays below 5,377.
 
+With the partition testbench the partition reaches 99.6 % of lines (1,333 of 1,339) and 99.4 %
+of branches (507 of 510) in ``signoff run signoff/acq_corr.toml --only coverage``. The queue
+shift at ``corr_ctrl`` line 190 is now reached. At a release only the shared bench counts.
+
 Mutants
 ^^^^^^^
 
-With the current RTL the default draw (``--only mutants -j 3``) gives these results.
+With the current RTL the default draw (``--only mutants -j 3``) gives these results. The
+partition row is from ``signoff run signoff/acq_corr.toml --only design,bench,mutants -j 3``
+with the partition testbench, which gave the same figures as the shared bench alone.
 
 =========  ===========  ==============  ================================================
 Level      All modules  Control logic   Survivors
@@ -1597,19 +1646,34 @@ ports in any sequence that the interface allows, so no better test exists for th
 
 A second draw (``--seed 2``) is weaker. Two of its top survivors led to the ``CODE_START``
 check at the code period and to ``epoch_end``, which raised the top from 26 of 30 and 14 of 20
-to 26 of 30 and 16 of 20. At the partition it gives 25 of 30 and 16 of 20, below the bar of 26
-over all modules. We know of no port sequence that shows any of its survivors.
+to 26 of 30 and 16 of 20. At the partition the shared bench alone gives 25 of 30 and 16 of 20.
+With the partition testbench, ``signoff run signoff/acq_corr.toml --only design,bench,mutants
+--seed 2 -j 3`` gives 25 of 30 and 19 of 20, which is still below the bar of 26 over all
+modules. At a release only the shared bench counts, so that figure stays at 25 and 16.
 
-* Two mutants of the queue shift of ``entry_shift`` need an ingest that ends in the same
-  cycle as the head hypothesis, which the top cannot arrange on purpose. This is also the
-  branch at ``corr_ctrl`` line 191 that coverage never reaches.
-* The write pin of one engine SRAM held at 1 rewrites a word in the cycle it is read, and
-  every pass writes that set completely before it is read again.
-* The shift-of-zero constant in ``corr_ingest`` sits on the branch that no data point reaches.
-* ``entry_released[0]`` held at 0 only keeps ``st_ref_free`` low until the head hypothesis
-  leaves the queue, which delays a reference but changes no result.
+The partition testbench catches three control mutants that need a sequence the top never
+makes.
+
 * The inverted write condition of ``entry_lags`` loads ``cmd_lags`` into every entry in each
-  cycle without a command, and the top holds ``cmd_lags`` constant through a search.
+  cycle without a command. ``queue`` changes ``cmd_lags`` between commands.
+* The constant of ``e + 1`` inverted in the queue shift of ``entry_shift`` gives the new head
+  the shift of the hypothesis before it, when its ingest ends in the same cycle as the head.
+  ``queue`` times one ingest to do that, and its neighbours have other shifts.
+* ``entry_released[0]`` held at 0 keeps ``st_ref_free`` low until the head hypothesis leaves
+  the queue, about 2,660 cycles late. The rise check of ``queue`` and ``mixed`` sees it.
+
+These survivors remain, and none of them shows at the ports in a sequence that the interface
+allows.
+
+* The comparison with ``tail`` held at 1 in the same queue shift only matters when an ingest
+  ends with the head hypothesis while one or three hypotheses are queued. With one, no ingest
+  runs. Three would need a fourth working set while the engine runs, and ``st_ingest_free``
+  never offers one, so the only reachable case is two, where the comparison is already true.
+  This is the branch at ``corr_ctrl`` line 190, which ``queue`` now reaches.
+* The write pin of one engine SRAM held at 1 (two mutants, at the macro pin and in
+  ``corr_fft``) rewrites a word in the cycle it is read, and every pass writes that set
+  completely before it is read again.
+* The shift-of-zero constant in ``corr_ingest`` sits on the branch that no data point reaches.
 * ``start_now`` held at 1 for ``op_set`` reloads a value that the engine only takes at
   ``op_start``.
 * The engine clock gate enable held at 1 is the same power-only survivor as above.

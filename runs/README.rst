@@ -182,3 +182,19 @@ level (``make pictures``).
      - 0
      - 0 router markers
      - not measured
+   * - ``top_cts_2``, gates on taps (first pass's placement)
+     - clock tree
+     - +9.4 ps
+     - not measured
+     - +7.1 ps
+     - not run
+     - not run
+     - not measured
+   * - ``top_cts_2``, trunk and subtrees on taps (first pass's placement)
+     - clock tree
+     - +1.5 ps
+     - not measured
+     - +9.8 ps
+     - not run
+     - not run
+     - not measured

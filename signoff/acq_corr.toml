@@ -7,6 +7,13 @@ synth = "build/acq_corr/results/asap7/acq_corr/base/1_2_yosys.v"
 odb = "build/acq_corr/results/asap7/acq_corr/base/6_final.odb"
 gds = "build/acq_corr/results/asap7/acq_corr/base/6_final.gds"
 
+# partition bench on the ports, for sequences that the top never makes
+[[extra_bench]]
+top = "acq_corr_tb"
+files = ["tb/acq_corr_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=queue", "+test=mixed", "+test=mixed +reset=20000"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/acq_corr.sdc"]
