@@ -1271,9 +1271,11 @@ Bumps
 Core bumps alternate ``VDD`` and ``VSS`` on a 35 um grid of 13 columns and 10 rows. The rows are
 centred on the die. The columns are shifted within the room the die leaves so that every 16 um
 pad sits between a ``VDD`` and a ``VSS`` strap and covers two M9 straps of each rail. The PLL's
-bump is the site beside the middle of the PLL's east edge, and it feeds the ``VDD_PLL`` strap
-under it. The site over the PLL itself has no ``VDD`` strap and stays empty. Each bump is
-modelled as four points 4 um apart along every strap of its own net under its pad.
+bump is the site nearest the middle of the PLL's east edge whose pad covers a ``VDD_PLL`` strap
+of the PLL area. On the outline of RTL freeze that is the site over the PLL itself, whose pad
+covers two of them, and the site beside the east edge, which lies outside the PLL area, becomes
+a ``VSS`` bump. Each bump is modelled as four points 4 um apart along every strap of its own net
+under its pad.
 
 ``scripts/bump_sources.py`` derives the sites and points from the die and core areas in
 ``flow/acq_top/config.mk``, the M9 straps in ``flow/acq_top/pdn.tcl`` and the PLL's size, and
@@ -1283,8 +1285,8 @@ writes ``signoff/acq_top_sources.toml``. It must be run again whenever one of th
 Net        Bumps  Points
 =========  =====  ======
 VDD        64     512
-VSS        64     512
-VDD_PLL    1      4
+VSS        65     516
+VDD_PLL    1      6
 =========  =====  ======
 
 Supply checks

@@ -83,11 +83,6 @@ def main():
     x0 = max((lowest + step * 0.001 for step in range(steps + 1)), key=coverage)
     sites = {(i, j): (x0 + i * BUMP_PITCH, y0 + j * BUMP_PITCH) for i in range(columns) for j in range(rows)}
 
-    # The PLL's bump is the site beside the middle of its east edge, where its pins are.
-    # The site over the PLL itself has no VDD strap, so it gets no points.
-    pll_side = (pll[2], (pll[1] + pll[3]) / 2)
-    pll_site = min(sites, key=lambda s: (sites[s][0] - pll_side[0]) ** 2 + (sites[s][1] - pll_side[1]) ** 2)
-
     # Straps are trimmed near the top edge of the PLL area, so no point is put within one
     # pitch of it.
     def inside(x, y):
@@ -95,6 +90,18 @@ def main():
 
     def outside(x, y):
         return x >= supply_area[2] + pitch or y >= supply_area[3] + pitch
+
+    def pll_points(cx, cy):
+        first = supply_area[0] + pll_nets["VDD_PLL"]
+        return [(x, round(cy + dy, 4)) for x in strap_centres(first, pll_pitch, cx - reach, cx + reach)
+                for dy in POINTS_ALONG_PAD if inside(x, cy + dy)]
+
+    # The PLL's bump is the site nearest the middle of its east edge, where its pins are,
+    # whose pad covers a VDD_PLL strap of the PLL area. The site over the PLL itself has no
+    # VDD strap, so it gets no points.
+    pll_side = (pll[2], (pll[1] + pll[3]) / 2)
+    pll_site = min((s for s in sites if pll_points(*sites[s])),
+                   key=lambda s: (sites[s][0] - pll_side[0]) ** 2 + (sites[s][1] - pll_side[1]) ** 2)
 
     # A bump is four points 4 um apart along every strap of its own net under its pad.
     sources = {"VDD": [], "VSS": [], "VDD_PLL": []}
