@@ -192,6 +192,10 @@ signoff:
 	  signoff run signoff/acq_corr.toml --out $(BUILD)/signoff/acq_corr || status=1; \
 	  signoff run signoff/acq_top.toml --out $(BUILD)/signoff/acq_top || status=1; \
 	  $(MAKE) -k ownchecks || status=1; \
+	  $(MAKE) SCAN_STAGE=6_final scan-shift-corr || status=1; \
+	  $(MAKE) SCAN_STAGE=6_final scan-shift-top || status=1; \
+	  $(MAKE) xstate || status=1; \
+	  $(MAKE) port-budgets || status=1; \
 	  exit $$status
 
 # the project's own scan shift and four-state checks

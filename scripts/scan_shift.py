@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift simulation of the placed, stitched netlist of acq_corr or acq_top."""
+"""Scan shift simulation of the stitched netlist of acq_corr or acq_top, placed or routed."""
 
 import argparse
 import math
@@ -269,10 +269,12 @@ def main():
     parser.add_argument("level", choices=["acq_corr", "acq_top"])
     parser.add_argument("--netlist", type=pathlib.Path, help="use this netlist instead of writing one")
     parser.add_argument("--work", type=pathlib.Path)
+    parser.add_argument("--stage", choices=["3_place", "6_final"], default="3_place",
+                        help="database the netlists are written from")
     arguments = parser.parse_args()
 
     level = arguments.level
-    work = (arguments.work or ROOT / "build" / "scan" / level).resolve()
+    work = (arguments.work or ROOT / "build" / "scan" / f"{level}_{arguments.stage}").resolve()
     if arguments.netlist:
         arguments.netlist = arguments.netlist.resolve()
     work.mkdir(parents=True, exist_ok=True)
@@ -287,7 +289,7 @@ def main():
             netlists[name] = arguments.netlist
             continue
         netlists[name] = work / f"{name}.v"
-        write_netlist(ROOT / "build" / name / "results/asap7" / name / "base/3_place.odb", netlists[name], work)
+        write_netlist(ROOT / "build" / name / "results/asap7" / name / f"base/{arguments.stage}.odb", netlists[name], work)
 
     # chains from the netlist, against the flow's report
     macros = {"ICGx2_ASAP7_75t_R": {"GCLK"}, "fakeram_256x64": {"rd_out"}, "fakeram7_256x256": {"rd_out"},

@@ -2,13 +2,18 @@
 
 .PHONY: scan-shift-corr scan-shift-top xstate
 
-# placed partition, four chains
-scan-shift-corr: acq_corr-place
-	python3 scripts/scan_shift.py acq_corr
+# Placed databases by default; SCAN_STAGE=6_final shifts through the routed netlists, clock
+# tree and hold buffers included.
+SCAN_STAGE ?= 3_place
+scan_stamp = $(if $(filter 6_final,$(SCAN_STAGE)),final,place)
 
-# placed top with the placed partitions inside, 22 chains
-scan-shift-top: acq_top-place acq_corr-place
-	python3 scripts/scan_shift.py acq_top
+# the partition, four chains
+scan-shift-corr: $(BUILD)/acq_corr/stamps/$(scan_stamp).done
+	python3 scripts/scan_shift.py acq_corr --stage $(SCAN_STAGE)
+
+# the top with the partitions inside, 22 chains
+scan-shift-top: $(BUILD)/acq_top/stamps/$(scan_stamp).done $(BUILD)/acq_corr/stamps/$(scan_stamp).done
+	python3 scripts/scan_shift.py acq_top --stage $(SCAN_STAGE)
 
 # RTL of the partition alone and of the top under Icarus
 xstate:
