@@ -126,6 +126,7 @@ acq_corr-check-floorplan acq_top-check-floorplan: %-check-floorplan: %-place
 VIEW_STAGE ?= $(if $(wildcard $(BUILD)/acq_corr/stamps/final.done),final,place)
 view_odb_place = 3_place.odb
 view_odb_cts = 4_cts.odb
+view_odb_grt = 5_1_grt.odb
 view_odb_final = 6_final.odb
 view_spef_final = $(call results,acq_corr)/6_final.spef
 view_libs_slow = SLOW
