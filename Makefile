@@ -152,7 +152,10 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 .PHONY: pictures
-pictures: runs/acq_corr_place.png runs/acq_top_place.png runs/acq_corr_final.png runs/acq_top_final.png
+pictures: runs/acq_corr_place.png runs/acq_top_place.png runs/acq_corr_final.png runs/acq_top_final.png runs/acq_top_clock.png
+runs/acq_top_clock.png: $(BUILD)/acq_top/stamps/final.done scripts/layout_picture.py
+	klayout -zz -r scripts/layout_picture.py -rd def=$(call results,acq_top)/6_final.def -rd out=$@ -rd width=900 -rd clock=1 \
+	  -rd lefs=$(subst $(space),$(comma),$(strip $(call level_lefs,acq_top)))
 runs/%_final.png: $(BUILD)/%/stamps/final.done scripts/layout_picture.py
 	klayout -zz -r scripts/layout_picture.py -rd def=$(call results,$*)/6_final.def -rd out=$@ -rd width=640 \
 	  -rd lefs=$(subst $(space),$(comma),$(strip $(call level_lefs,$*)))
