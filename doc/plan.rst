@@ -1223,7 +1223,12 @@ and ``DFFLQN`` is swapped for the ``SDFH`` or ``SDFL`` of the same drive and thr
 ``SE`` on ``scan_en``. After global placement the flops are stitched by location. A partition's
 flops are cut into four strips from west to east, one chain each, and each chain runs north
 through the west half of its strip and back south through the east half, so that both ends lie
-near the scan pins. ``SDFH`` has only ``QN``, so a chain inverts at every flop.
+near the scan pins. ``SDFH`` has only ``QN``, so a chain inverts at every flop. A chain whose
+last flop is a synchronizer's first stage is rotated until it is not, since the stages of one
+synchronizer lie side by side and the first pass ended chain 20 on ``stage1[2]`` after a single
+turn. Each ``scan_out`` leaves through a BUFx4 of its own next to its pin, in place of the tie
+that the RTL gives it. In ``func`` each scan output is timed against the clock of its own
+chain, as its scan input is.
 
 Power
 ~~~~~
