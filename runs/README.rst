@@ -198,3 +198,27 @@ level (``make pictures``).
      - not run
      - not run
      - not measured
+   * - ``corr_route_2``, global route
+     - global route
+     - +0.1 ps
+     - 0
+     - +10.0 ps
+     - 0
+     - not run
+     - 12,712 um2, 53 %
+   * - ``corr_route_2``
+     - GDS
+     - +15.5 ps
+     - 0
+     - not reported
+     - 0
+     - 0
+     - 12,712 um2, 53 %
+   * - ``signoff_2``, ``acq_corr``
+     - sign-off of ``corr_route_2``
+     - +15.5 ps
+     - 0
+     - +5.9 ps
+     - 0
+     - 0 router markers, DRC clean
+     - 7,034 um2 of cells
