@@ -222,3 +222,19 @@ level (``make pictures``).
      - 0
      - 0 router markers, DRC clean
      - 7,034 um2 of cells
+   * - ``top_route_2``, global route
+     - global route
+     - +29.6 ps
+     - not measured
+     - +10.0 ps
+     - 0
+     - not run
+     - not measured
+   * - ``top_route_2``
+     - GDS
+     - -20.2 ps (flat), -20.2 ps (views)
+     - -42 ps (flat)
+     - -12.5 ps (flat, FF), -86.1 ps (flat, shift)
+     - 0
+     - 0 router markers
+     - 110,875 um2, 68 %
