@@ -187,28 +187,25 @@ The run fails on any negative margin and on any input it cannot read. ``make own
 feeds it a missing top SPEF, and the partition's input budget moved to just past and just
 inside the broadcast setup margin of ``u_corr0``.
 
-On the first pass every session fails, by up to 2.5 ns. The worst figures per instance at SS in
-``func`` are these.
+On the routed levels of ``runs/corr_route_2.rst`` and ``runs/top_route_2.rst`` every session
+still fails, by much less than on the first pass, whose stale placed views had put the clock
+at the partition pins 0.9 to 2.5 ns late. The clock now reaches the ``clk`` pins at 214 to 242
+ps (``u_corr0``, ``u_corr2``) and 230 to 261 ps (``u_corr1``, ``u_corr3``) at SS, so the legs of
+the east column are about 17 ps longer. The worst figures at SS in ``func`` are these.
 
-=========  ==================  ===============================  ==============================
-Instance   ``clk`` pin (ps)    Worst setup margin               Worst hold margin
-=========  ==================  ===============================  ==============================
-u_corr0    881 to 983          -647.3 ps (``res_valid``)        -682.3 ps (``cmd_new_window``)
-u_corr1    2,280 to 2,533      -2,117.7 ps (``st_ref_free``)    -2,036.0 ps (``cmd_tag[3]``)
-u_corr2    1,354 to 1,508      -1,083.2 ps (``res_valid``)      -1,170.4 ps (``cmd_new_window``)
-u_corr3    1,755 to 1,951      -1,587.4 ps (``st_ref_free``)    -1,504.7 ps (``cmd_tag[1]``)
-=========  ==================  ===============================  ==============================
+=========  ====================================================  ==================================
+Instance   Worst setup margin                                    Worst hold margin
+=========  ====================================================  ==================================
+u_corr0    -169.7 ps (``scan_in[3]``)                            -24.0 ps (``st_ref_free``)
+u_corr1    -110.9 ps (``cmd_lags[7]``), -87.2 ps (``bc_valid``)  -9.6 ps (``st_ingest_free``)
+u_corr2    -71.5 ps (``scan_in[1]``)                             -46.0 ps (``st_ref_free``)
+u_corr3    -133.8 ps (``cmd_lags[7]``), -63.8 ps (``bc_valid``)  -8.7 ps (``res_lag0[2]``)
+=========  ====================================================  ==================================
 
-At SS the clock reaches the partition pins 0.9 to 2.5 ns after the PLL, with edges of 2.2 to
-6.9 ns. The views cause most of it. The slow and fast views give the ``clk`` pin 787 fF and
-886 fF, while the typical view gives 9.3 fF, and the partition's own ``clk`` net has 7.5 fF in
-its SPEF and drives two buffers. Each partition pin shares a top clock net with about a dozen
-other clock loads. With the slow view's ``clk`` pin set to the typical 9.3 fF in a copy, the
-same run puts the clock at the pins at 243 to 354 ps. The worst margins in ``func`` at SS are
-then -66.7 ps for setup and -26.4 ps for hold, apart from the scan outputs, which are 205 to
-355 ps short. Scan outputs in ``func`` carry both the partition's 376 ps and the top port's 188 ps,
-which together leave too little for the wire to the south pins. Those paths matter only in
-``shift``, where the budgets are 1,000 ps each.
+The sessions count 13 misses at SS and 4 at FF in ``func``, and more in ``shift``. The top
+uses more of each path than its share of the budget, while the partition uses far less of its
+537 ps, so sign-off of the top through the partition views meets these paths within 20 ps. The
+budgets of the specification are therefore not yet held as a contract between the levels.
 
 Estimated models
 ----------------
@@ -278,32 +275,32 @@ in ``-dirty`` when the working tree had changes.
 Open items
 ----------
 
-The design is not signed off. In plain words, the rows of ``signoff/pending`` say this.
+The design is not signed off. In plain words, the rows of ``signoff/pending`` say this. The
+figures are from the routed partition of ``runs/corr_route_2.rst`` and the routed top of
+``runs/top_route_2.rst``.
 
-* Synthesis renames 394 partition registers in the ingest's unpacked arrays and a few FFT
-  counters, and 17 top registers, so the sequential check against the RTL cannot pair them by
-  name. The bench passes on both final netlists and each is proved equal to its synthesized
-  netlist. The next build keeps register names.
-* Four M4 spacing markers remain in the partition, one at the bottom read-data pin of each
-  lower SRAM.
-* Three partition scan outputs (``scan_out[1]`` to ``scan_out[3]``) are driven by the chain's
-  last flop without a port buffer.
-* Scan chains 19, 20 and 21 end on flops of the reference, register port and capture domains,
-  which the functional mode sees as crossings into ``scan_out``. Chain 20 ends on the first
-  stage of a synchronizer in the register port.
-* The result hold registers behind their four clock gates get their clock 1.75 ns late at SS
-  and their scan enable with edges up to 21.9 ns in sign-off, and two clock buffers that feed
-  the SRAM clock buffers drive 823 fF. These set the top's electrical, clock and slack misses
-  (setup -1.89 ns and hold -2.2 ns at SS with the partitions as views). One of those gates
-  shares its clock net with the ``clk`` pin of ``u_corr1`` (see Partition port budgets).
-* The static drop on ``VSS`` is 2.41 % against 2 % at ``u_corr2``. ``VDD`` and ``VDD_PLL`` pass.
-* Flat timing of both levels with the flow's parasitics misses by 10 ps of setup and 62 ps of
-  hold at SS in ``func`` and 59 ps of hold at FF, and by 23 and 35.3 ps of hold in ``shift``.
-* The insertion delay is 677.5 ps at SS against 595 ps, and the skew 407.9 ps against 100 ps,
-  because the top's tree was built without the partitions' own insertion.
-* Partition utilization is 56.0 % against 54 %, which the outline at freeze corrects.
-* The partition's own sign-off run fails on its three items above, so the top's check of its
-  levels fails too.
+* Top timing misses by small amounts. Setup misses by 20 ps on the register read path from
+  ``u_regport/bus_addr[2]`` to ``u_csr/bus_rdata``. At FF, 106 snapshot SRAM data inputs miss
+  hold by up to 12.5 ps. In ``shift``, ``scan_out[19]`` misses its output hold by 87.5 ps and
+  ``rst_n`` into the reset synchronizers misses by up to 39 ps, because the flow repairs hold in
+  ``func`` only. An ECO on the routed top is the planned fix.
+* In ``shift`` the reference domain's reset synchronizers are clocked about 500 ps before the
+  core flops that ``ref_clk`` also reaches through the bypass mux, so the port skew of
+  ``ref_clk`` is 0.50 ns against 0.25 ns.
+* Ten pins on long repaired nets at the top reach a slew of 362 ps against 320 ps.
+* The static drop on ``VSS`` at the top is 2.02 % against 2 % near ``u_corr3``. ``VDD`` and
+  ``VDD_PLL`` pass.
+* The channel between the PLL and ``u_corr2`` is 19.85 um against 12 um on the outline of RTL
+  freeze.
+* The top was built on the partition's abstract from its global-route stage, which differs
+  from the routed partition's abstract in 12 obstruction layers. Integration must use the
+  routed partition's views, and the next top build starts from them.
+* The partition's sequential check against the RTL leaves 239 registers unproved on the routed
+  netlist, only once the scan chains are stitched. It is listed as a fault of the sign-off
+  command, and the proof that the routed netlist equals the synthesized one stands in.
+* The partition's own sign-off run is open on that item, so the top's check of its levels is
+  open too.
 
-The partition's ``st_idle`` output, which nothing at the top read, has been removed. The views
-of the first pass still have it.
+Insertion delay (505.4 ps at SS) and skew (90.2 ps) across both levels, partition utilization
+(53.4 %), routing at both levels and the scan output buffers now meet their targets. The
+partition's ``st_idle`` output, which nothing at the top read, has been removed.

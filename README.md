@@ -60,7 +60,9 @@ and LVS). The RTL is frozen at `52a5431`, with one change since: the partitions'
 | Coverage | 90 % lines and branches | top 99.2 % and 98.9 %, partition 99.6 % and 99.4 % (99.4 % and 99.2 % by the shared bench) | sign-off, coverage | met |
 | Mutants | 85 % and 70 % | top 28 of 30 and 19 of 20, partition 29 of 30 and 18 of 20 | sign-off, mutants | met |
 | Gate-level simulation | bench passes | both levels, 24 of 24 | sign-off, gatesim | met |
-| Scan shift, routed netlists | every chain passes | partition 4 of 4 | `make SCAN_STAGE=6_final scan-shift-corr` | met at the partition, top not run |
+| Scan shift, routed netlists | every chain passes | partition 4 of 4, top 22 of 22 | `scan_shift.py --stage 6_final` | met |
+| Four-state simulation | no unknown control output after reset | both levels pass | `make xstate` | met |
+| Partition port budgets | every port of every instance within its budget | 13 misses at SS in `func`, worst -169.7 ps setup, -46.0 ps hold | `make port-budgets` | pending |
 
 Open, each with its cause in `signoff/pending` and the run records:
 
@@ -84,9 +86,9 @@ Open, each with its cause in `signoff/pending` and the run records:
   logic unchanged, so the row is listed as a fault of the command (`tool:`). Sign-off's `equiv`
   (routed netlist equal to the synthesized one) stands in. At the top `rtl` now passes.
 - `levels` at the top stays open while the partition's own run is open.
-- The top's scan shift simulation on the routed netlists, `make port-budgets` and
-  `make xstate` were not run on this pass, and the top's DRC result is given below if it
-  finished before this landing.
+- The top's paths at the partition ports use more than the top's share of the port budgets
+  (`make port-budgets`, described in `doc/integration.rst`), although sign-off through the
+  partition views meets them. The east column's clock legs are 17 ps longer than the west's.
 - The second mutant draw (`--seed 2`) of the partition stays at 25 of 30 over all modules,
   under the bar, with its survivors explained in the specification. The partition testbench
   catches three more control mutants of that draw.
