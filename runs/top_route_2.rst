@@ -87,5 +87,12 @@ um west, so that the gap opens at the east die edge, where no channel is counted
 it to 12 um. The top was built on the global-route abstract of the partition, and sign-off's
 macro check finds 12 differences against the routed partition's abstract (obstructions on the
 threshold-voltage and implant layers, among others), so the next top build must start from
-the routed partition's views. Not run before this record: the DRC of the top, which was still
-running.
+the routed partition's views. Sign-off's LVS of the top found one short, ``net5596`` to the inside of ``u_corr2``. The
+abstract written from the partition's global-route stage blocks only the layers that were
+occupied then (power and pins), so the top was free to route over the partition on layers that
+the routed partition fills with its own signals. A partition abstract for the top must block
+every layer up to the partition's top routing layer, whatever stage it comes from.
+
+Sign-off of the top ran in four parts side by side, so ``goals`` found no bench figure in the
+layout part and reports an error there. The sources part measured 5,563 cycles per hypothesis
+against the goal of 6,500.

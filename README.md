@@ -56,7 +56,7 @@ and LVS). The RTL is frozen at `52a5431`, with one change since: the partitions'
 | Static IR drop, partition | 1 % of the 3 % | 0.32 % | partition sign-off, ir | met |
 | Static IR drop, top | 2 % per rail and on `VDD_PLL` | VDD and `VDD_PLL` pass, VSS 2.02 % | top sign-off, ir | pending |
 | Routing | no marker | none at either level | sign-off, routing | met |
-| DRC, LVS | clean | partition clean; top LVS clean, top DRC see below | sign-off, drc and lvs | see below |
+| DRC, LVS | clean | partition clean; top LVS one short into `u_corr2`, top DRC see below | sign-off, drc and lvs | pending at the top |
 | Coverage | 90 % lines and branches | top 99.2 % and 98.9 %, partition 99.6 % and 99.4 % (99.4 % and 99.2 % by the shared bench) | sign-off, coverage | met |
 | Mutants | 85 % and 70 % | top 28 of 30 and 19 of 20, partition 29 of 30 and 18 of 20 | sign-off, mutants | met |
 | Gate-level simulation | bench passes | both levels, 24 of 24 | sign-off, gatesim | met |
@@ -79,7 +79,9 @@ Open, each with its cause in `signoff/pending` and the run records:
 - Top channel 19.85 um between the PLL and `u_corr2`: the outline of RTL freeze leaves a 55.86
   um west column with the partitions flush east.
 - The top was built on the partition's global-route abstract, which differs from the routed
-  one in 12 obstruction layers, so sign-off's macro check fails on it.
+  one in 12 obstruction layers, so sign-off's macro check fails on it. That abstract left the
+  partition's signal layers open, and the top's LVS finds one top net shorted into `u_corr2`.
+  The next top build starts from the routed partition's views.
 - The partition's sequential check against the RTL (`rtl`) leaves 239 of 5,005 registers
   unproved on the routed netlist (394 before). It passes on the synthesized and floorplan
   netlists and fails only once the scan chains are stitched, with scan enable held at 0 and the
