@@ -119,10 +119,12 @@ acq_corr-check-floorplan acq_top-check-floorplan: %-check-floorplan: %-place
 
 # Views of the partition for the top, one corner a session: from the routed database with its
 # extracted parasitics once the partition has been routed, from the placed one before that (as in
-# CI), or from the clock tree stage while the partition is being routed (VIEW_STAGE=cts).
-# The placed partition still takes its clock and scan enable on single unbuffered nets, which
-# its views give as input pins of about 0.8 pF and 6 pF. A routed top must not be timed on
-# those, so the default follows the partition's stamp rather than a fixed stage.
+# CI), or from the clock tree or global-route stage while the partition is being routed
+# (VIEW_STAGE=cts or grt). The placed partition still takes its clock and scan enable on single
+# unbuffered nets, which its views give as input pins of about 0.8 pF and 6 pF. A routed top
+# must not be timed on those, so the default follows the partition's stamp rather than a fixed
+# stage. An abstract from before routing blocks only the layers used then, and a top routed on
+# it shorted into a partition (runs/top_route_2.rst), so such views serve placement and trials.
 VIEW_STAGE ?= $(if $(wildcard $(BUILD)/acq_corr/stamps/final.done),final,place)
 view_odb_place = 3_place.odb
 view_odb_cts = 4_cts.odb
