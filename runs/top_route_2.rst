@@ -93,6 +93,7 @@ occupied then (power and pins), so the top was free to route over the partition 
 the routed partition fills with its own signals. A partition abstract for the top must block
 every layer up to the partition's top routing layer, whatever stage it comes from.
 
-Sign-off of the top ran in four parts side by side, so ``goals`` found no bench figure in the
+Sign-off's DRC of the top passed (``build/signoff/acq_top_drc``). Sign-off of the top ran in
+four parts side by side, so ``goals`` found no bench figure in the
 layout part and reports an error there. The sources part measured 5,563 cycles per hypothesis
 against the goal of 6,500.

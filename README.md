@@ -34,8 +34,8 @@ partition's views.
 Figures come from the partition of `runs/corr_route_2.rst` and the top of
 `runs/top_route_2.rst`, both built with the flow files of commit `1462c17` (later
 commits add records, pictures and documents), and from their sign-off runs: the partition in
-one run (`build/signoff/acq_corr`, recorded in `runs/signoff.csv`), the top in four parts run
-side by side (sources and mutants, gate-level checks, layout and timing with `--record`, DRC
+one run (`build/signoff/acq_corr`, recorded in `runs/signoff.csv`, SIGNOFF OPEN on `rtl`), the
+top in four parts run side by side (sources and mutants, gate-level checks, layout and timing with `--record`, DRC
 and LVS). The RTL is frozen at `52a5431`, with one change since: the partitions' unread
 `st_idle` output was removed (commit `29f6697`).
 
@@ -56,7 +56,7 @@ and LVS). The RTL is frozen at `52a5431`, with one change since: the partitions'
 | Static IR drop, partition | 1 % of the 3 % | 0.32 % | partition sign-off, ir | met |
 | Static IR drop, top | 2 % per rail and on `VDD_PLL` | VDD and `VDD_PLL` pass, VSS 2.02 % | top sign-off, ir | pending |
 | Routing | no marker | none at either level | sign-off, routing | met |
-| DRC, LVS | clean | partition clean; top LVS one short into `u_corr2`; top DRC not finished when this landed | sign-off, drc and lvs | pending at the top |
+| DRC, LVS | clean | partition clean; top DRC clean, top LVS one short into `u_corr2` | sign-off, drc and lvs | pending at the top |
 | Coverage | 90 % lines and branches | top 99.2 % and 98.9 %, partition 99.6 % and 99.4 % (99.4 % and 99.2 % by the shared bench) | sign-off, coverage | met |
 | Mutants | 85 % and 70 % | top 28 of 30 and 19 of 20, partition 29 of 30 and 18 of 20 | sign-off, mutants | met |
 | Gate-level simulation | bench passes | both levels, 24 of 24 | sign-off, gatesim | met |
@@ -87,9 +87,9 @@ Open, each with its cause in `signoff/pending` and the run records:
   netlists and fails only once the scan chains are stitched, with scan enable held at 0 and the
   logic unchanged, so the row is listed as a fault of the command (`tool:`). Sign-off's `equiv`
   (routed netlist equal to the synthesized one) stands in. At the top `rtl` now passes.
-- `levels` at the top stays open while the partition's own run is open. A second full run of
-  the partition with the pending rows brought up to date, and the top's DRC, were still running
-  when this landed, so neither result is recorded here. The first pass's top was DRC clean.
+- `levels` at the top is open because the partition's own run is open. A second full run of
+  the partition with the pending rows brought up to date (`build/signoff/acq_corr`) ends in
+  SIGNOFF OPEN: 28 checks pass and only `rtl` is open.
 - The top's paths at the partition ports use more than the top's share of the port budgets
   (`make port-budgets`, described in `doc/integration.rst`), although sign-off through the
   partition views meets them. The east column's clock legs are 17 ps longer than the west's.
