@@ -238,3 +238,11 @@ level (``make pictures``).
      - 0
      - 0 router markers
      - 110,875 um2, 68 %
+   * - ``signoff_2``, ``acq_top``
+     - sign-off of ``top_route_2`` in four parts
+     - -20.2 ps
+     - -42 ps
+     - -12.5 ps (FF, func), -87.5 ps (shift output hold)
+     - 0
+     - 0 router markers, DRC clean, LVS one short
+     - 2,516 um2 of own cells
