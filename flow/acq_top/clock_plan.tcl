@@ -100,8 +100,8 @@ proc location {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# nearest point to x on the line y that lies outside every macro and its 2 um margin
-proc free_x {x y} {
+# nearest point to y on the line x that lies outside every macro and its 2 um margin
+proc free_y {x y} {
   set block $::plan_block
   set dbu $::plan_dbu
   set boxes {}
@@ -111,12 +111,12 @@ proc free_x {x y} {
     lappend boxes [list [expr {[$box xMin] / double($dbu) - 2}] [expr {[$box yMin] / double($dbu) - 2}] \
       [expr {[$box xMax] / double($dbu) + 2}] [expr {[$box yMax] / double($dbu) + 2}]]
   }
-  for {set step 0} {$step < 200} {incr step} {
-    foreach candidate [list [expr {$x - $step}] [expr {$x + $step}]] {
+  for {set step 0} {$step < 400} {incr step} {
+    foreach candidate [list [expr {$y - $step * 0.5}] [expr {$y + $step * 0.5}]] {
       set inside 0
       foreach box $boxes {
         lassign $box left bottom right top
-        if {$candidate > $left && $candidate < $right && $y > $bottom && $y < $top} { set inside 1 }
+        if {$x > $left && $x < $right && $candidate > $bottom && $candidate < $top} { set inside 1 }
       }
       if {!$inside} { return $candidate }
     }
@@ -160,9 +160,11 @@ if {$root eq "" || [llength [$trunk_net getITerms]] != 2} {
 set root_net [[$root findITerm Y] getNet]
 lassign [location $root] root_x root_y
 
-# Partition legs: from the root buffer's input, a leg root on the line between the four clock
-# pins and one buffer on each column, which drives the clock pins above and below it, so that
-# all four legs are equal.
+# Partition legs: from the root buffer's input, a leg root midway between the two columns of
+# partition clock pins and one buffer on each column, which drives the clock pins above and
+# below it, so that all four legs are equal. The midpoint lies on a snapshot SRAM, so the leg
+# root stands north or south of it in the spine's channel, where both legs gain the same
+# length. A leg root moved along the line instead made the east legs 17 ps longer.
 set pins {}
 foreach entry $::acq_partition_clocks {
   lappend pins [lindex $entry 0]
@@ -177,8 +179,9 @@ foreach pin $pins {
 set centre_y [mean $ys]
 set columns [lsort -real -unique $xs]
 if {[llength $columns] != 2} { error "clock_plan.tcl: partition clock pins in [llength $columns] columns, 2 expected" }
-set leg_x [free_x [mean $columns] $centre_y]
-set leg_net [add_buffer clock_leg_root $strong $trunk_net $leg_x $centre_y]
+set leg_x [mean $columns]
+set leg_y [free_y $leg_x $centre_y]
+set leg_net [add_buffer clock_leg_root $strong $trunk_net $leg_x $leg_y]
 foreach column $columns side {west east} {
   set column_net [add_buffer clock_leg_$side $strong $leg_net $column $centre_y]
   foreach pin $pins x $xs {
@@ -186,7 +189,7 @@ foreach column $columns side {west east} {
   }
 }
 puts [format "clock_plan: legs from (%.1f, %.1f) to columns at %.1f and %.1f um, pins at %.1f and %.1f um" \
-  $leg_x $centre_y {*}$columns [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
+  $leg_x $leg_y {*}$columns [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
 
 # Branches that the line would leave late: the clock gates, whose flops sit behind a subtree
 # of their own, and the SRAMs' own buffers, whose load slowed the tree nets they hung on. Each

@@ -47,6 +47,12 @@ export MACRO_ROWS_HALO_Y = 1
 # scan chains by clock root; chains 0 to 15 of the top run through the partitions
 export SCAN_DOMAINS = u_clocking/u_pll/clk_out:16,17,18 ref_clk:19 reg_clk:20 fe_clk:21
 export PLACE_DENSITY = 0.60
+# Margins for the top's repairs: the extracted routed top read 20 ps worse setup and 22 ps
+# worse hold at the fast corner than the flow's last estimate, and ten pins 42 ps over the slew
+# limit that the flow had met (runs/top_route_2.rst).
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+export SLEW_MARGIN = 15
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/acq_top/global_place.tcl
 # The core reset crosses the die in one cycle, through six buffer levels that the design
 # repair leaves at minimum size, so setup is repaired once before legalization.

@@ -43,13 +43,16 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 }
 
 # Partitions: u_corr0 and u_corr1 above the spine in R0, u_corr2 and u_corr3 below it
-# mirrored, so that every bus edge faces the spine. The east pair is flush with the core's
-# east edge and the west column takes what is left.
+# mirrored, so that every bus edge faces the spine. The east pair stands 8.64 um in from the
+# core's east edge, five times 1.728 um, the common period of the placement sites and the
+# vertical routing tracks, so that the west pair is 11.22 um from the PLL and every channel
+# stays under 12 um. A side that faces only the die edge has no channel.
 set partitions [instances_of $block acq_corr]
 if {[llength $partitions] != 4} { error "macros.tcl: [llength $partitions] partitions found, 4 expected" }
 lassign [master_size $block acq_corr] partition_width partition_height
 set channel 10.8
-set east_x [expr {$core_right - $partition_width}]
+set east_inset 8.64
+set east_x [expr {$core_right - $east_inset - $partition_width}]
 set west_x [expr {$east_x - $channel - $partition_width}]
 set upper_y [expr {$core_top - $partition_height}]
 set lower_y $core_bottom
@@ -66,7 +69,7 @@ set snapshot [instances_of $block fakeram7_256x256]
 lassign [master_size $block fakeram7_256x256] sram_width sram_height
 set gap 21.6
 set group_width [expr {3 * $sram_width + $gap}]
-set x [expr {($spine_left + $core_right - $group_width) / 2}]
+set x [expr {($spine_left + $east_x + $partition_width - $group_width) / 2}]
 set y [expr {$core_middle - $sram_height / 2}]
 place_macro -macro_name [lindex $snapshot 0] -location [list $x $y] -orientation MY
 set x [expr {$x + $sram_width + $gap}]

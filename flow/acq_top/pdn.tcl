@@ -28,10 +28,12 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.513 -nets {VDD VSS}
-# M7 pairs repeat at half the M8 and M9 pitch, so each rail has an M7 strap under or next to
-# every one of its M9 straps. With one pair per pitch only VDD lay under its M9, and VSS current
-# ran 3.5 um along M8 at every crossing.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 4.375 -offset 2.0 -nets {VDD VSS}
+# M7 pairs repeat at a quarter of the M8 and M9 pitch. Each partition's current enters the top
+# at its M6 pins through the M7 straps that cross them, and most of the top's drop lies in
+# those few vias and strap lengths next to the partition's centre: on the routed top, every
+# standard cell saw at most 0.67 % and the partitions' centres 1.4 to 2.0 %. Halving the M7
+# pitch once already took VSS from 2.41 to 2.02 %. M7 carries little signal wiring at the top.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 2.1875 -offset 2.0 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.775 -pitch 8.75 -offset 2.0 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.775 -pitch 8.75 -offset 2.0 -nets {VDD VSS}
 add_pdn_connect -grid core -layers {M1 M2}

@@ -58,7 +58,7 @@ place_row $block ref_clk south M5 [expr {double([$core xMin] + [$pll getWidth]) 
 
 # test ports under the channel between the lower partitions
 set test [ports_matching $block {test_mode scan_en scan_in* scan_out*}]
-set channel_centre [expr {double([$core xMax] - [$partition getWidth]) / $dbu - 10.8 / 2}]
+set channel_centre [expr {double([$core xMax] - [$partition getWidth]) / $dbu - 8.64 - 10.8 / 2}]
 place_row $block $test south M5 [expr {$channel_centre - [llength $test] * 4 * 0.048 / 2}]
 
 set placed [llength [concat $west ref_clk $test]]
