@@ -72,11 +72,13 @@ $(BUILD)/$(1)/stamps/grt.done: $(BUILD)/$(1)/stamps/cts.done
 	$(call orfs,$(1)) do-grt
 	touch $$@
 
+# The routed database is kept as the flow wrote it, as the input of an ECO stage.
 $(BUILD)/$(1)/stamps/route.done: $(BUILD)/$(1)/stamps/grt.done
 	$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(call results,$(1))/5_route.odb $(call results,$(1))/5_route_pre_eco.odb
 	touch $$@
 
-$(BUILD)/$(1)/stamps/final.done: $(BUILD)/$(1)/stamps/route.done
+$(BUILD)/$(1)/stamps/final.done: $(BUILD)/$(1)/stamps/$(2).done
 	$(call orfs,$(1)) do-finish
 	$(call orfs,$(1)) do-gds
 	touch $$@
@@ -91,8 +93,21 @@ $(1)-route: $(BUILD)/$(1)/stamps/route.done
 $(1)-final: $(BUILD)/$(1)/stamps/final.done
 endef
 
-$(eval $(call stage_rules,acq_corr))
-$(eval $(call stage_rules,acq_top))
+$(eval $(call stage_rules,acq_corr,route))
+$(eval $(call stage_rules,acq_top,eco))
+
+# The top's timing ECO on its routed database (flow/common/eco.tcl): design and timing repair
+# from the extracted parasitics of both corners, then routing of the changed nets only. The
+# final stage starts from its result. The margins are in ps, the slew margin in percent.
+eco_margins = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8 ECO_SLEW_MARGIN=10
+$(eval $(call hash_rule,acq_top,eco,flow/common/eco.tcl,$(eco_margins)))
+.PHONY: acq_top-eco
+acq_top-eco: $(BUILD)/acq_top/stamps/eco.done
+$(BUILD)/acq_top/stamps/eco.done: $(BUILD)/acq_top/stamps/route.done $(BUILD)/acq_top/stamps/eco.hash
+	rm -f $(call results,acq_top)/5_4_eco.done
+	$(eco_margins) $(call orfs,acq_top) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(call results,acq_top)/5_4_eco.done
+	touch $@
 
 corr: acq_corr-place
 top: acq_top-place

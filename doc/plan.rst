@@ -1099,6 +1099,14 @@ faces the result and code logic east of it. The result table stands one SRAM gap
 of the third snapshot SRAM, facing west, where the result logic gathers under the east
 partitions' pin groups (``runs/top_place_2.rst``, run B).
 
+On the outline of freeze the west column is 55.86 um wide, and with the east pair flush with
+the core's east edge the west pair stood 19.86 um from the PLL, a channel over the 12 um limit
+(``runs/top_route_2.rst``). The partition pairs and the spine therefore stand 8.64 um in from
+the core's east edge, five times 1.728 um, the common period of the placement sites (0.054 um)
+and the vertical tracks of M3, M5 and M7, so every macro keeps its place on the tracks. The
+channel to the PLL is then 11.22 um, and the east edge faces only the die edge, which makes no
+channel. The PLL's 8 um keep-out leaves 3.2 um of cells beside the west pair.
+
 The PLL (36 x 28 um) sits in the south-west corner of the core, its pins on its east edge facing
 the west column. A placement blockage keeps every cell 8 um away from it, and an obstruction on
 M1 to M7 keeps signals off it. ``ref_clk`` is on the south edge just east of the keep-out. The
@@ -1143,7 +1151,10 @@ The tree is built in three steps.
   The partition pins get an H of their own from the trunk's end: a leg root halfway between
   the two columns of pins and one BUFx12f on each column, which drives the pin above and the
   pin below it. All four legs are then equal, so one partition budget holds in all four
-  placements.
+  placements. The point halfway between the columns lies on a snapshot SRAM, so the leg root
+  stands north or south of it in the spine's channel, where both legs gain the same length.
+  On the second pass it stood beside the SRAM on the line between the columns instead, and the
+  east legs came out 17 ps longer than the west ones.
 * After the tree, ``flow/acq_top/clock_plan.tcl`` moves the spine's tree behind a line of BUFx8
   at its root until its free flops are clocked with the partitions' flops, at the clock pin
   arrival plus the midpoint of the partition view's tree path. Each clock gate, each SRAM clock
@@ -1206,7 +1217,15 @@ rests on them is an estimate. In ``func`` the top holds ``test_mode`` at 0 by ca
 that the bypass mux passes the PLL, and both levels hold ``scan_en`` at 0, because it is 0 in
 functional operation. Left free, it was timed as a 941 ps path to every scan flop and stopped the
 top's timing-driven placement (``runs/top_place_2.rst``). In ``shift`` both are held at 1 and every
-clock runs at 5 ns, so the scan paths are timed there. From the clock tree on, the flow reads
+clock runs at 5 ns, so the scan paths are timed there. The bypass mux's output is then a clock
+of its own, ``core_clk`` generated from ``ref_clk``, as the PLL's output is in ``func``: the
+core's registers sit behind the core's tree, about 0.5 ns after ``ref_clk``'s own registers,
+so each scan port is budgeted against the clock of the chain it serves (chain 19 on
+``ref_clk``, chains 0 to 18 on ``core_clk``). Timed as one clock, 21 of ``ref_clk``'s
+registers stood 0.50 ns from its mean, twice the 5 % of the shift period that sign-off allows
+(``runs/top_route_2.rst``). Paths between the two keep full setup and hold checks, since both
+come from one edge. ``rst_n`` is held at 1 in ``shift``: the tester keeps the reset inactive
+while it shifts, since with the synchronizers bypassed a reset would clear the chains. From the clock tree on, the flow reads
 its own SDC (``constraints/*_flow.sdc``), which is the functional one with ``scan_en`` free and
 its setup left to the shift mode. Hold repair then covers the scan inputs too, which is where
 most of the partition's 2,100 hold buffers go. Crossings
@@ -1214,6 +1233,25 @@ between ``core_clk``, ``fe_clk``, ``reg_clk`` and ``ref_clk`` are bounded by ``s
 -ignore_clock_latency`` with ``set_false_path -hold``, each with its reason, and never cut by a
 clock group. The flops that drive the PLL's control pins are timed as ordinary falling-edge paths
 against the PLL's 1 ns setup and hold.
+
+Timing ECO
+~~~~~~~~~~
+
+The top's last violations are mended on its routed database by a stage of its own
+(``flow/common/eco.tcl``, ``make acq_top-eco``), between detailed routing and the final stage.
+The stage extracts the routed top with the flow's extraction rules and reads the SPEF into the
+slow and the fast corner each, as sign-off times them. On the second pass that reproduced
+sign-off's figures to the hundredth of a picosecond (setup -20.23 ps, fast-corner hold
+-12.48 ps and the ten slew misses). It then runs the design repair (slew and capacitance, 10 %
+margin), setup repair (5 ps) and hold repair (8 ps), and legalizes the new and resized cells
+while every other cell stays locked. An incremental global route gives the changed nets new
+guides, and every signal net is then routed again in detail from its guides, and the fillers
+go back. Routing only the changed nets around the old wires failed: this flow's detailed router
+read the old wires as over 100,000 violations in its first iteration, whether the other nets
+kept their guides or not, against about 600 when every wire is routed again. On the second
+pass's top the repairs added 335 cells and resized 10. The route stage keeps its database as
+``5_route_pre_eco.odb``, which the ECO reads, so the stage can be run again when its script or
+margins change.
 
 Scan
 ~~~~
@@ -1249,11 +1287,16 @@ Top power grid
 
 The top's grid has two parts. The core grid carries ``VDD`` and ``VSS`` from the M1 and M2
 rails through M5, M6 and M7 up to M8 and M9 straps of 1.6 um on an 8.75 um pitch, which span
-the die. The M7 pairs repeat at half that pitch, so that each rail has an M7 strap under or
-beside every M9 strap of its own. With one pair per pitch only ``VDD`` lay under its M9, and
-``VSS`` current ran 3.5 um along M8 at every crossing, which read 2.41 % of drop on ``VSS``
-against 1.86 % on ``VDD`` in the first pass. On that routed top with the grid redrawn,
-sign-off's ``ir`` check read 1.59 % and 1.92 %. The PLL area is the PLL and its 8 um keep-out (44 x 36 um in the south-west corner).
+the die. The M7 pairs repeat at a quarter of that pitch (2.1875 um), so that each rail has an
+M7 strap under or beside every M9 strap of its own, and each partition's M6 pins meet many M7
+straps of each rail. With one pair per M9 pitch only ``VDD`` lay under its M9, and ``VSS``
+current ran 3.5 um along M8 at every crossing, which read 2.41 % of drop on ``VSS`` against
+1.86 % on ``VDD`` in the first pass. At half the pitch, on the second pass, sign-off's ``ir``
+check read 1.79 % on ``VDD`` and 2.02 % on ``VSS``, each at the centre of an east partition,
+where sign-off feeds the partition's current into its pins. No standard cell of the top saw
+more than 0.67 %, so nearly all of the drop lies in the few M6 to M7 vias and strap lengths
+next to that point, and the pitch was halved once more (``runs/top_route_2.rst``). M7 carries
+little signal wiring at the top (546 um of 257 mm on that pass). The PLL area is the PLL and its 8 um keep-out (44 x 36 um in the south-west corner).
 There the PLL grid carries ``VDD_PLL`` and ``VSS`` instead, and the core grid is kept out of it
 on every layer from M5 up, so the two supplies can never touch. The PLL area is a region
 voltage domain in pdngen, which is what keeps the core straps off it.
