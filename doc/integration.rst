@@ -153,7 +153,11 @@ shift cycles, about 6.2 us at 200 MHz. ``make scan-shift-corr`` and ``make scan-
 chain of the placed netlists and compare what comes out.
 
 The scan ports are timed in the ``shift`` mode at 5 ns with 20 % of the period on every port
-(``constraints/acq_top_shift.sdc``).
+(``constraints/acq_top_shift.sdc``), each against the clock of its chain. In ``shift`` the
+bypass mux output is a clock of its own, ``core_clk`` generated from ``ref_clk``: chains 0 to
+18 count from the mean arrival at the core's registers, about 0.5 ns after the ``ref_clk``
+pin at SS, and chain 19 from ``ref_clk``'s own registers, about 0.1 ns after it. ``rst_n`` is
+held at 1 while the tester shifts, as the three reset pins are.
 
 Partition port budgets
 ----------------------
@@ -277,30 +281,29 @@ Open items
 
 The design is not signed off. In plain words, the rows of ``signoff/pending`` say this. The
 figures are from the routed partition of ``runs/corr_route_2.rst`` and the routed top of
-``runs/top_route_2.rst``.
+``runs/top_route_3.rst``, which was built on the routed partition's views and closed by an
+ECO stage on its routed database.
 
-* Top timing misses by small amounts. Setup misses by 20 ps on the register read path from
-  ``u_regport/bus_addr[2]`` to ``u_csr/bus_rdata``. At FF, 106 snapshot SRAM data inputs miss
-  hold by up to 12.5 ps. In ``shift``, ``scan_out[19]`` misses its output hold by 87.5 ps and
-  ``rst_n`` into the reset synchronizers misses by up to 39 ps, because the flow repairs hold in
-  ``func`` only. An ECO on the routed top is the planned fix.
-* In ``shift`` the reference domain's reset synchronizers are clocked about 500 ps before the
-  core flops that ``ref_clk`` also reaches through the bypass mux, so the port skew of
-  ``ref_clk`` is 0.50 ns against 0.25 ns.
-* Ten pins on long repaired nets at the top reach a slew of 362 ps against 320 ps.
-* The static drop on ``VSS`` at the top is 2.02 % against 2 % near ``u_corr3``. ``VDD`` and
-  ``VDD_PLL`` pass.
-* The channel between the PLL and ``u_corr2`` is 19.85 um against 12 um on the outline of RTL
-  freeze.
-* The top was built on the partition's abstract from its global-route stage, which differs
-  from the routed partition's abstract in 12 obstruction layers. Integration must use the
-  routed partition's views, and the next top build starts from them.
+* ``scan_in[18]`` drives the scan input of chain 18's first flop with no port buffer between,
+  which sign-off's electrical check fails. Integration sees a flop's scan input on that pin.
+* The top's layout is not yet clean. After the ECO stage's detailed route its wires carry none
+  of the router's patches, so sign-off's DRC finds 14,305 V1 enclosure and 1,492 corner-spacing
+  errors, its routing check the matching min-area markers, and LVS three M2 shapes of the
+  database missing from the GDS. The route stage's database before the ECO has the patches but
+  misses timing by 27 ps (setup) and 14 ps (fast hold). The GDS of this build must not be
+  merged into a chip.
 * The partition's sequential check against the RTL leaves 239 registers unproved on the routed
   netlist, only once the scan chains are stitched. It is listed as a fault of the sign-off
   command, and the proof that the routed netlist equals the synthesized one stands in.
 * The partition's own sign-off run is open on that item, so the top's check of its levels is
   open too.
+* The partition port budgets miss at the scan inputs, which the top feeds from its pins across
+  the die, at the east partitions' command inputs, and by up to 34.5 ps on the hold budget of
+  the status and result outputs. Timed through the partition views every path passes, so the
+  misses are against the budgets' split between the levels, not against the period.
 
-Insertion delay (505.4 ps at SS) and skew (90.2 ps) across both levels, partition utilization
-(53.4 %), routing at both levels and the scan output buffers now meet their targets. The
+Top timing in ``func`` and ``shift`` at SS and FF (through the ECO), the top's clocks, slew and capacitance,
+static drop on every rail, insertion delay (510.9 ps at SS) and skew (85.1 ps) across both
+levels, flat timing of both levels, partition utilization (53.4 %), the top's channels
+(11.21 um), routing at both levels and the scan output buffers meet their targets. The
 partition's ``st_idle`` output, which nothing at the top read, has been removed.

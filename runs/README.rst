@@ -246,3 +246,27 @@ level (``make pictures``).
      - 0
      - 0 router markers, DRC clean, LVS one short
      - 2,516 um2 of own cells
+   * - ``top_route_3``, before the ECO stage
+     - detailed route
+     - -26.7 ps (path delay), -1.3 ps (core_clk)
+     - -69 ps
+     - -14.2 ps (FF)
+     - 0
+     - 0 router markers
+     - 110,947 um2, 68 %
+   * - ``top_route_3``
+     - GDS, through the ECO stage
+     - +8.2 ps (flat and views)
+     - 0 ps
+     - +4.6 ps (flat, FF), +5.9 ps (views, FF)
+     - 0
+     - 0 router markers
+     - 110,972 um2, 68 %
+   * - ``signoff_3``, ``acq_top``
+     - sign-off of ``top_route_3`` in four parts
+     - +8.2 ps
+     - 0 ps
+     - +5.9 ps (FF)
+     - 0
+     - 0 router markers, LVS three M2 shapes missing from the GDS, DRC 15,806 errors (no routing patches after the ECO)
+     - 14,690 logic cells (size check)

@@ -13,15 +13,15 @@ acq_corr,setup_slack_ns,0.01553
 acq_corr,synth_cells,52322
 acq_corr,timed_endpoints,21232
 acq_corr,wire_length_um,307029
-acq_top,cell_area_um2,2516.29
+acq_top,cell_area_um2,2567.96
 acq_top,core_area_um2,162605
 acq_top,die_area_um2,164385
-acq_top,excepted_endpoints,1172
-acq_top,exceptions,20
-acq_top,hold_slack_ns,-0.087507
+acq_top,excepted_endpoints,1198
+acq_top,exceptions,21
+acq_top,hold_slack_ns,0.005895
 acq_top,max_delays_ns,49.941
 acq_top,period_ns,40
-acq_top,power_mw,265.169
-acq_top,setup_slack_ns,-0.020233
-acq_top,timed_endpoints,13736
-acq_top,wire_length_um,257112
+acq_top,power_mw,265.133
+acq_top,setup_slack_ns,0.008242
+acq_top,timed_endpoints,13726
+acq_top,wire_length_um,258107

@@ -13,31 +13,40 @@ are in `doc/design_review.rst`.
 
 ![Placed top level with its clock tree](runs/acq_top_clock.png)
 
-The routed top (`top_route_2`): the four partitions above and below the spine, the three
+The routed top (`top_route_3`): the four partitions above and below the spine, the three
 snapshot SRAMs and the result table in the spine, the PLL with its keep-out in the lower-left
 corner. In red, the clock tree is drawn as straight lines from each clock driver to the buffers
 and gates it drives: the trunk from the bypass mux up the west column to the spine centre, the
-legs to the four partition clock pins, the delay line and the spine's own tree.
-`runs/acq_top_place.png` and `runs/acq_corr_place.png` show the placed cells of each level.
+legs from their root south of the middle SRAM to the four partition clock pins, the delay line
+and the spine's own tree. `runs/acq_top_final.png` shows the routed top and
+`runs/acq_top_place.png` and `runs/acq_corr_place.png` the placed cells of each level.
 
 ## Status
 
 The design is **not signed off**: only SIGNOFF PASS from `signoff` at every level counts, and
-neither level has it. Both levels were rebuilt from their sources on the outlines of RTL freeze
-(partition 192.24 x 127.44 um, top 453.30 x 362.64 um), both routed with no router marker, and
-`signoff run` ran on both. Every remaining miss stands in `signoff/pending` with its figure and
-cause. A single `make signoff` from a clean checkout has not been run: the top was built on the
-partition's global-route views while the partition was still routing
-(`make VIEW_STAGE=grt acq_top-final`), and sign-off and the own checks then read the routed
-partition's views.
+neither level has it. The partition's only open item is its sequential check against the RTL,
+listed as a fault of the command (`tool:`). At the top, the new ECO stage closed timing in
+every mode and corner, and clocks, slew, static drop and channels now pass, but the ECO's
+detailed route left the wires without the router's patches: sign-off's DRC finds 14,305 V1
+enclosure and 1,492 corner-spacing errors, its routing check the matching min-area markers,
+and LVS three M2 shapes missing from the GDS. The route stage's database before the ECO has
+the patches, but its timing misses by 27 ps (setup) and 14 ps (fast hold); the second pass's
+top, routed by the route stage alone, was DRC-clean. One scan input has no port buffer, and `levels` is open on the partition. The
+project's own checks pass except the partition port budgets. Every miss stands in
+`signoff/pending` with its figure and cause.
 
-Figures come from the partition of `runs/corr_route_2.rst` and the top of
-`runs/top_route_2.rst`, both built with the flow files of commit `1462c17` (later
-commits add records, pictures and documents), and from their sign-off runs: the partition in
-one run (`build/signoff/acq_corr`, recorded in `runs/signoff.csv`, SIGNOFF OPEN on `rtl`), the
-top in four parts run side by side (sources and mutants, gate-level checks, layout and timing with `--record`, DRC
-and LVS). The RTL is frozen at `52a5431`, with one change since: the partitions' unread
-`st_idle` output was removed (commit `29f6697`).
+Figures come from the partition of `runs/corr_route_2.rst` (flow files of `1462c17`) and the
+top of `runs/top_route_3.rst`, built on the routed partition's final views with the flow files
+of commit `c1590d0` (`make acq_top-final`: synthesis to routing, the ECO stage, the final
+stage). Later commits add records, pending rows and documents only. A single `make signoff`
+from a clean checkout has not been run. The partition's sign-off is its run of the last
+session (`build/signoff/acq_corr`, SIGNOFF OPEN on `rtl`), on the same database; its `rtl`
+check alone was run again with signoff 1.6d and is unchanged. The top's sign-off ran in parts
+side by side: sources and mutants (`acq_top_src3`), layout and timing with `--record`
+(`acq_top_layout3`), DRC and LVS (`acq_top_drc3`), and, after the pending rows were brought up
+to date, slack, clocks, macros, electrical and ir again (`acq_top_recheck3`). The RTL is
+frozen at `52a5431`, with one change since: the partitions' unread `st_idle` output was removed
+(commit `29f6697`).
 
 | Target | Requirement | Measured | From | Status |
 |---|---|---|---|---|
@@ -46,59 +55,60 @@ and LVS). The RTL is frozen at `52a5431`, with one change since: the partitions'
 | Partition cells | 26,000 planned | 52,322 | partition sign-off, size | estimate corrected |
 | Top's own cells | 15,000 planned | 15,957 | top sign-off, size | near plan |
 | Partition setup and hold, SS and FF, extracted | at least 0 | +15.5 ps, +5.9 ps | partition sign-off, slack | met |
-| Top setup and hold, partitions by their views | at least 0 | -20.2 ps, -12.5 ps (FF); shift output hold -87.5 ps | top sign-off, slack | pending |
-| Flat timing, both levels | at least 0 | setup -20.2 ps, hold -10.2 ps (SS, func), -12.5 ps (FF); -86.1 ps in shift | `flat_timing.tcl` | pending |
-| Insertion delay | at most 595 ps | 505.4 ps at SS, 353.0 ps at FF | `clock_tree.py` | met |
-| Skew across both levels | at most 100 ps | 90.2 ps at SS, 88.4 ps at FF | `clock_tree.py` | met |
-| SLVT share | at most 35 % | 23.53 % | `slvt_share.tcl` on both routed levels | met |
+| Top setup and hold, partitions by their views, `func` and `shift` | at least 0 | setup +8.2 ps (SS), hold +5.9 ps (FF); all 36 items pass | top sign-off, slack (`acq_top_recheck3`) | met |
+| Flat timing, both levels | at least 0 | setup +8.2 ps, hold +18.2 ps (SS, `func`); hold +4.6 ps (FF, `func`); hold +26.0 ps and +8.8 ps (`shift`) | `flat_timing.tcl` | met |
+| Insertion delay | at most 595 ps | 510.9 ps at SS, 350.3 ps at FF | `clock_tree.py` | met |
+| Skew across both levels | at most 100 ps | 85.1 ps at SS, 68.8 ps at FF | `clock_tree.py` | met |
+| Clocks at the top (slew, port skew) | sign-off's limits | 28 of 28 items pass | top sign-off, clocks | met |
+| SLVT share | at most 35 % | 23.45 % | `slvt_share.tcl` on both routed levels | met |
 | Partition utilization | 54 % | 53.4 % | `utilization.tcl`, partition sign-off | met |
-| Top outline, channels | 1.25:1, at most 12 um | 1.250:1, widest 19.85 um (PLL to `u_corr2`) | `utilization.tcl` | pending |
+| Top outline, channels | 1.25:1, at most 12 um | 1.250:1, widest 11.21 um (PLL to `u_corr2`) | `utilization.tcl`, `check_floorplan.tcl` | met |
 | Static IR drop, partition | 1 % of the 3 % | 0.32 % | partition sign-off, ir | met |
-| Static IR drop, top | 2 % per rail and on `VDD_PLL` | VDD and `VDD_PLL` pass, VSS 2.02 % | top sign-off, ir | pending |
-| Routing | no marker | none at either level | sign-off, routing | met |
-| DRC, LVS | clean | partition clean; top DRC clean, top LVS one short into `u_corr2` | sign-off, drc and lvs | pending at the top |
+| Static IR drop, top | 2 % per rail and on `VDD_PLL` | VDD 1.61 %, VSS 1.59 %, `VDD_PLL` 0.65 %; with the partition's 0.32 %, at most 1.93 % per core rail against 3 % | top sign-off, ir | met |
+| Electrical (slew, capacitance, port buffers) | sign-off's limits | slew and capacitance pass; `scan_in[18]` has no port buffer | top sign-off, electrical | pending |
+| Routing | no marker | router: none at either level; sign-off's rule check on the top: 14,291 M2 and 1,069 M3 min-area, 2,160 corner-spacing markers (no patches after the ECO's route) | sign-off, routing | pending at the top |
+| DRC, LVS | clean | partition clean; top DRC: V1.M2.EN.2 14,305, M3.S.6 1,247, M2.S.6 245, V1.S.3 7, M4.S.2 2; top LVS: no short, three M2 shapes of the database missing from the GDS | sign-off, drc and lvs | pending at the top |
 | Coverage | 90 % lines and branches | top 99.2 % and 98.9 %, partition 99.6 % and 99.4 % (99.4 % and 99.2 % by the shared bench) | sign-off, coverage | met |
 | Mutants | 85 % and 70 % | top 28 of 30 and 19 of 20, partition 29 of 30 and 18 of 20 | sign-off, mutants | met |
 | Gate-level simulation | bench passes | both levels, 24 of 24 | sign-off, gatesim | met |
 | Scan shift, routed netlists | every chain passes | partition 4 of 4, top 22 of 22 | `scan_shift.py --stage 6_final` | met |
 | Four-state simulation | no unknown control output after reset | both levels pass | `make xstate` | met |
-| Partition port budgets | every port of every instance within its budget | 13 misses at SS in `func`, worst -169.7 ps setup, -46.0 ps hold | `make port-budgets` | pending |
+| Partition port budgets | every port of every instance within its budget | 35 misses over four sessions, worst -335.4 ps (scan input, `shift`), -140.0 ps (command input, `func`), -34.5 ps hold (status output) | `make port-budgets` | pending |
 
 Open, each with its cause in `signoff/pending` and the run records:
 
-- Top timing. Setup misses by 20 ps on the register read path (`u_regport/bus_addr[2]` to
-  `u_csr/bus_rdata`). At FF, 106 snapshot SRAM data inputs miss hold by up to 12.5 ps. In shift,
-  `scan_out[19]` misses its output hold by 87.5 ps and `rst_n` into the reset synchronizers by
-  up to 39 ps. The flow repairs hold in `func` only, so shift-only paths were never repaired.
-  An ECO stage on the routed top is the next step.
-- Top clocks in shift. The reference domain's reset synchronizers are clocked about 500 ps
-  before the core flops that `ref_clk` also reaches in shift, so the port skew check fails.
-- Top slew. Ten pins on long repaired nets reach 362 ps against 320 ps.
-- Top VSS drop 2.02 % against 2 %, down from 2.41 % with the M7 power pairs at half the M8 and
-  M9 pitch.
-- Top channel 19.85 um between the PLL and `u_corr2`: the outline of RTL freeze leaves a 55.86
-  um west column with the partitions flush east.
-- The top was built on the partition's global-route abstract, which differs from the routed
-  one in 12 obstruction layers, so sign-off's macro check fails on it. That abstract left the
-  partition's signal layers open, and the top's LVS finds one top net shorted into `u_corr2`.
-  The next top build starts from the routed partition's views.
+- Top port buffer. `scan_in[18]` drives the scan input of chain 18's first flop directly. The
+  scan stitch joins each top chain to its `scan_in` port after the port buffers are placed, and
+  on the earlier builds a hold buffer happened to stand there. The stitch has to place a buffer
+  of its own, as it does for every `scan_out`.
+- Top DRC, routing rules and LVS. After the ECO stage's detailed route the top's final DEF has
+  no routing patch (157 lines with `RECT`, all in the via definitions, against 31,415 in the
+  route stage's database before the ECO), although that router reported no violation. The
+  missing patches give 14,305 V1 enclosure errors, 1,492 corner-spacing errors and the
+  min-area markers of the routing check, and LVS misses three M2 shapes. The route stage's own
+  run of the same router made them, so the next step is to route the ECO's changes through the
+  route stage's script.
 - The partition's sequential check against the RTL (`rtl`) leaves 239 of 5,005 registers
-  unproved on the routed netlist (394 before). It passes on the synthesized and floorplan
-  netlists and fails only once the scan chains are stitched, with scan enable held at 0 and the
-  logic unchanged, so the row is listed as a fault of the command (`tool:`). Sign-off's `equiv`
-  (routed netlist equal to the synthesized one) stands in. At the top `rtl` now passes.
-- `levels` at the top is open because the partition's own run is open. A second full run of
-  the partition with the pending rows brought up to date (`build/signoff/acq_corr`) ends in
-  SIGNOFF OPEN: 28 checks pass and only `rtl` is open.
-- The top's paths at the partition ports use more than the top's share of the port budgets
-  (`make port-budgets`, described in `doc/integration.rst`), although sign-off through the
-  partition views meets them. The east column's clock legs are 17 ps longer than the west's.
+  unproved on the routed netlist. It passes on the synthesized and floorplan netlists and fails
+  only once the scan chains are stitched, with scan enable held at 0 and the logic unchanged,
+  so the row is listed as a fault of the command (`tool:`). Sign-off's `equiv` (routed netlist
+  equal to the synthesized one) stands in. At the top `rtl` passes.
+- `levels` at the top is open because the partition's own run is open on that row.
+- Partition port budgets. The partitions' scan inputs are fed from the top's `scan_in` pins
+  across the die, so with 20 % of the period on the top's pin and 20 % (`shift`) or 40 %
+  (`func`) on the partition's pin the wire between has no share left; the specification's
+  budgets need a split for these feed-through ports. The east partitions' command inputs miss
+  by up to 140 ps in `func`, and the status and result outputs miss their 30 ps hold budget by
+  up to 34.5 ps, which the top's repair cannot see, since it times the partitions by their
+  views, where every path passes.
 - The second mutant draw (`--seed 2`) of the partition stays at 25 of 30 over all modules,
   under the bar, with its survivors explained in the specification. The partition testbench
   catches three more control mutants of that draw.
+- The partition's SRAM clock pins still arrive 30 to 60 ps after its flops; the cross-level
+  skew passes with that.
 - The partition is twice its planned size, because the two butterflies' multipliers and the
   16-lane ingest are larger than the plan assumed. Nothing was cut or added to change that.
-- CI took 1,735 s at the last landing, against the 20 minutes it aims at.
+- CI took 1,517 s at the last landing, against the 20 minutes it aims at.
 
 ## Tools
 
@@ -115,7 +125,7 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run --only lock,design,bench` and the mutants at both levels, the partition's
 flow through placement with its checks, the partition's views, the top's synthesis,
 `signoff run --early` at both levels, the floorplan check and the bump feed point check, side
-by side. The last landing's CI took 1,735 s, against the 20 minutes it aims at. The partition's
+by side. The last landing's CI took 1,517 s, against the 20 minutes it aims at. The partition's
 synthesis and placement (about 20 minutes) are its longest chain, so it stays above that goal.
 
 Other targets:
@@ -123,7 +133,8 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make acq_corr-place`, `make acq_top-place` | place a level |
-| `make acq_corr-final`, `make acq_top-final` | take a level to GDS |
+| `make acq_corr-final`, `make acq_top-final` | take a level to GDS (the top through its ECO stage) |
+| `make acq_top-eco` | the top's timing ECO on its routed database (`flow/common/eco.tcl`) |
 | `make VIEW_STAGE=final acq_corr-views` | the partition's timing views and abstract, one corner a session (`place`, `cts` or `grt` while it is not yet routed) |
 | `make signoff` | every level from its sources to GDS, then `signoff run` on both levels and all own checks (hours, outside CI) |
 | `make ownchecks` | flat timing, insertion delay and skew, SLVT share, utilization and channels |
