@@ -35,10 +35,11 @@ set_load 5 [all_outputs]
 # launched or captured by a core_clk register at the top, near our bus edge.
 set outside [at_mean_arrival core_clk]
 
-# broadcast, command, reset and scan inputs
-set_input_delay {*}$outside -max 376 $data_inputs
+# Every input is registered at the bus edge, so the top takes 60 % of the period.
+set_input_delay {*}$outside -max 565 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 
-# result, status and scan outputs
+# Outputs hold for 70 ps, since the top's capture registers may be clocked up to the
+# skew limit after our mean arrival.
 set_output_delay {*}$outside -max 376 [all_outputs]
-set_output_delay {*}$outside -min -30 [all_outputs]
+set_output_delay {*}$outside -min -70 [all_outputs]

@@ -33,9 +33,10 @@ if {![info exists ::env(ACQ_WRITING_VIEWS)]} {
 }
 set_load 5 [all_outputs]
 
-# every port, 20 % of the shift period, and outputs hold for 30 ps as in functional mode
+# Scan inputs come from the top's pins across the die, so inputs get 40 % of the shift
+# period and outputs 20 %. Outputs hold for 70 ps as in functional mode.
 set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 1000 $data_inputs
+set_input_delay {*}$outside -max 2000 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 1000 [all_outputs]
-set_output_delay {*}$outside -min -30 [all_outputs]
+set_output_delay {*}$outside -min -70 [all_outputs]

@@ -169,14 +169,14 @@ partition's own registers, and the top must meet it at all four instances.
 =========  ====================  =====================
 Mode       Input (min, max)      Output (min, max)
 =========  ====================  =====================
-func       0, 376 ps             -30, 376 ps
-shift      0, 1,000 ps           -30, 1,000 ps
+func       0, 565 ps             -70, 376 ps
+shift      0, 2,000 ps           -70, 1,000 ps
 =========  ====================  =====================
 
-So a broadcast or command input must arrive at a partition pin no later than 376 ps after the
-clock edge reaches the partition's registers, and no earlier than that edge. An output
-changes no earlier than 30 ps after the edge, and the top has the last 376 ps before the next
-edge to carry and capture it. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs see 5 fF.
+So a broadcast, command or scan input must arrive at a partition pin no later than 565 ps after
+the clock edge reaches the partition's registers, and no earlier than that edge. An output
+changes no earlier than 70 ps after the edge, and the top has the 537 ps after the output's
+376 ps to carry and capture it. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs see 5 fF.
 
 ``make port-budgets`` runs ``scripts/port_budgets.tcl`` in sta, once for each mode at SS and
 FF. Each run first times the partition alone from its netlist and SPEF, as its views are

@@ -1189,21 +1189,28 @@ Partition port budgets
 Every partition port is launched or captured by a register of the top near the bus edge (the
 pair register of the broadcast, the command registers and the result registers). Port delays
 count from the mean clock arrival at the partition's own registers, so they already include the
-partition's own 200 ps of insertion, and they must hold in all four placements. Outside the
-partition an input path is the top register's clock-to-output (about 60 ps at SS), up to 150 ps
-of buffered wire (the longest, from the scheduler to the far partition, is about 200 um) and
-half of the 100 ps skew, 260 ps in all. We round it up to 40 % of the period, 376 ps, which
-leaves the partition 941 - 28 - 376 = 537 ps from the pin to its first register. Every input is
-registered next to the bus edge, so that is ample. Outputs are registered inside and get the
-same split. For hold, the top's registers launch no earlier than the partition's mean arrival
-and change about 30 ps later at FF, so inputs may change at 0 ps. The top's capture registers
-may be up to 30 ps later than the partition's mean, so outputs must hold for 30 ps.
+partition's own 200 ps of insertion, and they must hold in all four placements. Every input is
+registered next to the bus edge, where the port buffer, the wire and the register's setup take
+well under 200 ps, so the top gets most of the period. Outside the partition an input path is
+the top register's clock-to-output (about 60 ps at SS), up to 300 ps of buffered wire from the
+scheduler to the far partition, and half of the 100 ps skew, so about 410 ps. We give it 60 %
+of the period, 565 ps, which leaves the partition 941 - 28 - 565 = 348 ps from the pin to its
+first register. The scan inputs come the same way from the top's ``scan_in`` pins on the south
+edge, and share that budget. Outputs are registered inside and keep 40 %, 376 ps, which leaves
+the top 537 ps to its result and status registers. For hold, the top's registers launch no
+earlier than the partition's mean arrival and change about 30 ps later at FF, so inputs may
+change at 0 ps. The top's capture registers may be clocked up to the 100 ps skew limit after the
+partition's mean, less about 30 ps for the port buffer and wire at FF, so outputs must hold for
+70 ps.
+
+In ``shift`` the same split holds at 5 ns, with 40 % for inputs, because a scan input crosses
+the die from the top's pin, and 20 % for outputs.
 
 =========  ==================  ==================
 Mode       Input (min, max)    Output (min, max)
 =========  ==================  ==================
-``func``   0, 376 ps           -30, 376 ps
-``shift``  0, 1,000 ps (20 %)  0, 1,000 ps (20 %)
+``func``   0, 565 ps (60 %)    -70, 376 ps (40 %)
+``shift``  0, 2,000 ps (40 %)  -70, 1,000 ps (20 %)
 =========  ==================  ==================
 
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output sees 5 fF.

@@ -29,8 +29,8 @@ name = "fakeram_256x64"
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.376]
-output_ns = [-0.030, 0.376]
+input_ns = [0.0, 0.565]
+output_ns = [-0.070, 0.376]
 against = "mean"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
@@ -38,8 +38,8 @@ load_ff = 5.0
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 1.0]
-output_ns = [-0.030, 1.0]
+input_ns = [0.0, 2.0]
+output_ns = [-0.070, 1.0]
 against = "mean"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0

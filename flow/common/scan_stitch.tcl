@@ -109,12 +109,26 @@ dict for {domain flops} $by_domain {
   }
 }
 
+# A scan input that reads nothing yet has no port buffer from the floorplan, so the chain gets
+# one of its own beside the pin, as each scan output does below.
 set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 dict for {k chain} $chain_of {
-  set previous [[dict get $inputs $k] getNet]
+  set input [dict get $inputs $k]
+  set previous [$input getNet]
   if {$previous eq "NULL"} {
     set previous [odb::dbNet_create $block scan_in_$k]
-    [dict get $inputs $k] connect $previous
+    $input connect $previous
+  }
+  if {[llength [$previous getITerms]] == 0} {
+    set buffer [odb::dbInst_create $block $port_buffer scan_in_buffer_$k]
+    set chain_net [odb::dbNet_create $block scan_in_chain_$k]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $chain_net
+    lassign [$input getFirstPinLocation] found x y
+    if {!$found} { lassign [[lindex $chain 0 0] getLocation] x y }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set previous $chain_net
   }
   foreach flop $chain {
     set inst [lindex $flop 0]
