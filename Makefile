@@ -98,15 +98,22 @@ $(eval $(call stage_rules,acq_top,eco))
 
 # The top's timing ECO on its routed database (flow/common/eco.tcl): design and timing repair
 # from the extracted parasitics of both corners, then routing of the changed nets only. The
-# final stage starts from its result. The margins are in ps, the slew margin in percent.
+# extraction before and after runs in sessions of its own (flow/common/eco_report.tcl). The
+# final stage starts from the result. The margins are in ps, the slew margin in percent.
 eco_margins = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8 ECO_SLEW_MARGIN=10
-$(eval $(call hash_rule,acq_top,eco,flow/common/eco.tcl,$(eco_margins)))
+eco_stem = $(call results,acq_top)/5_4_eco
+$(eval $(call hash_rule,acq_top,eco,flow/common/eco.tcl flow/common/eco_report.tcl,$(eco_margins)))
 .PHONY: acq_top-eco
 acq_top-eco: $(BUILD)/acq_top/stamps/eco.done
 $(BUILD)/acq_top/stamps/eco.done: $(BUILD)/acq_top/stamps/route.done $(BUILD)/acq_top/stamps/eco.hash
-	rm -f $(call results,acq_top)/5_4_eco.done
-	$(eco_margins) $(call orfs,acq_top) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	test -f $(call results,acq_top)/5_4_eco.done
+	rm -f $(eco_stem).done
+	ECO_REPORT_ODB=5_route_pre_eco.odb ECO_REPORT_SPEF=$(eco_stem)_before.spef ECO_REPORT_LABEL=before \
+	  $(call orfs,acq_top) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_report.tcl RUN_LOG_NAME_STEM=5_4_eco_before
+	$(eco_margins) ECO_SPEF=$(eco_stem)_before.spef \
+	  $(call orfs,acq_top) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(eco_stem).done
+	ECO_REPORT_ODB=5_route.odb ECO_REPORT_SPEF=$(eco_stem)_after.spef ECO_REPORT_LABEL=after \
+	  $(call orfs,acq_top) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_report.tcl RUN_LOG_NAME_STEM=5_4_eco_after
 	touch $@
 
 corr: acq_corr-place

@@ -1246,19 +1246,26 @@ Timing ECO
 
 The top's last violations are mended on its routed database by a stage of its own
 (``flow/common/eco.tcl``, ``make acq_top-eco``), between detailed routing and the final stage.
-The stage extracts the routed top with the flow's extraction rules and reads the SPEF into the
-slow and the fast corner each, as sign-off times them. On the second pass that reproduced
-sign-off's figures to the hundredth of a picosecond (setup -20.23 ps, fast-corner hold
--12.48 ps and the ten slew misses). It then runs the design repair (slew and capacitance, 10 %
-margin), setup repair (5 ps) and hold repair (8 ps), and legalizes the new and resized cells
-while every other cell stays locked. An incremental global route gives the changed nets new
-guides, and every signal net is then routed again in detail from its guides, and the fillers
-go back. Routing only the changed nets around the old wires failed: this flow's detailed router
-read the old wires as over 100,000 violations in its first iteration, whether the other nets
-kept their guides or not, against about 600 when every wire is routed again. On the second
-pass's top the repairs added 335 cells and resized 10. The route stage keeps its database as
-``5_route_pre_eco.odb``, which the ECO reads, so the stage can be run again when its script or
-margins change.
+A first session (``flow/common/eco_report.tcl``) extracts the routed top with the flow's
+extraction rules, writes the SPEF and times it in the slow and the fast corner each, as
+sign-off times them. On the second pass that reproduced sign-off's figures to the hundredth of
+a picosecond (setup -20.23 ps, fast-corner hold -12.48 ps and the ten slew misses). The ECO
+session reads that SPEF into both corners and runs the design repair (slew and capacitance,
+10 % margin), setup repair (5 ps) and hold repair (8 ps). It legalizes the new and resized
+cells while every other cell stays locked. An incremental global route gives the changed nets
+new guides, only those nets lose their wires, and the detailed router routes them around the
+others. A last session extracts and times the result again, and writes nothing back.
+
+The extraction must stay out of the session that writes the database. It reorders every wire
+that it reads and drops the detailed router's patches on the way, so on ``top_route_3``, where
+the ECO extracted its result before writing it, the final DEF carried no patch and sign-off's
+DRC found 14,305 M2 enclosures of V1 too small. The same first extraction had stripped the
+patches from the old wires too, which is why the router then read them as over 100,000
+violations and the stage routed every net again, for 71 minutes. On the flow's small example
+design the reordering took all 507 patches out of the wires, and the stage as it now stands
+kept the old patches, routed 29 hold buffers to no violation and ended with 531.
+The route stage keeps its database as ``5_route_pre_eco.odb``, which the ECO reads, so the
+stage can be run again when its script or margins change.
 
 Scan
 ~~~~

@@ -1,17 +1,8 @@
-# Timing ECO on the routed database, between detailed routing and the final stage.
-#
-# The routed level is extracted and timed at both corners, each corner with its own SPEF as
-# sign-off reads it. The design repair then mends slew and capacitance, and the timing repair
-# setup and hold, from those parasitics. Only new and resized cells may move: every other cell
-# is locked around legalization. Nets whose pins changed or moved get new guides from an
-# incremental global route, every signal net is routed again in detail from its guides, and
-# the fillers go back in. The input is the
-# routed database kept by the route stage, so that the stage can be repeated.
-#
-# Reads 5_route_pre_eco.odb and 5_route.sdc from RESULTS_DIR, writes 5_route.odb there and
-# marks the end of the stage with 5_4_eco.done.
-# ECO_SETUP_MARGIN, ECO_HOLD_MARGIN (ps) and ECO_SLEW_MARGIN (%) set the repair margins.
+# Timing ECO on the routed database, between detailed routing and the final stage
 
+# The parasitics come from eco_report.tcl in a session of its own, because extraction strips
+# the router's patches from every wire that it reads. Only the nets that the repairs change
+# lose their wires and are routed again; every other wire keeps its patches.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_pre_eco.odb 5_route.sdc
 set_thread_count $::env(NUM_CORES)
@@ -19,26 +10,9 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
-set stem $::env(RESULTS_DIR)/5_4_eco
 
-proc extract_both {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-}
-
-proc summary {label} {
-  foreach corner {slow fast} {
-    foreach side {max min} {
-      puts "eco: $label, $corner corner, worst $side slack by path group"
-      report_checks -path_delay $side -scenes $corner -format slack_only
-    }
-  }
-  report_tns
-  report_check_types -max_slew -max_capacitance -violators
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
 
 # the pins of every net, so that changed nets can be found after the repairs
@@ -52,9 +26,6 @@ proc net_pins {block} {
   return $pins
 }
 
-extract_both ${stem}_before.spef
-summary before
-
 # what each instance and net was before the repairs
 set was {}
 foreach inst [$block getInsts] {
@@ -67,7 +38,8 @@ source $::env(PLATFORM_DIR)/fastroute.tcl
 if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
   source $::env(PRE_GLOBAL_ROUTE_TCL)
 }
-# A global route of every net gives the incremental router its state. The routed wires stay.
+# A global route of every net gives the repairs their parasitics and the incremental router
+# its state. The routed wires stay.
 global_route -allow_congestion
 global_route -start_incremental
 
@@ -127,22 +99,11 @@ dict for {name pins} [net_pins $block] {
 }
 puts "eco: $added cells added, $resized resized, $moved moved, $removed removed; [dict size $touched] nets changed"
 
-# The incremental global route gives the touched nets new guides. Every signal net then loses
-# its wires and is routed again from its guides. Routed only around the old wires of the other
-# nets, the detailed router of this flow read those wires as a hundred thousand violations at
-# the top, whether their guides were kept or cleared.
+# New guides for the touched nets, whose old wires go; the router keeps the others.
 global_route -end_incremental -allow_congestion
-set unguided {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
+dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend unguided [$net getName]
-  }
-}
-if {[llength $unguided] > 0} {
-  error "eco.tcl: [llength $unguided] nets without global-route guides: [lrange $unguided 0 9]"
 }
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
   -verbose 1
@@ -153,9 +114,6 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-
-extract_both ${stem}_after.spef
-summary after
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 close [open $::env(RESULTS_DIR)/5_4_eco.done w]
