@@ -10,8 +10,12 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 # The flow's own make runs its steps in order only without -j, so it gets -j1 under a
 # parallel make such as the CI's.
+# Each level's flow runs with a fixed thread count, because the placer and the router repeat
+# their results exactly only at the same count. The top's detailed route is the longest step.
+threads_acq_corr = 8
+threads_acq_top = 12
 orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-  WORK_HOME=$(CURDIR)/$(BUILD)/$(1) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+  WORK_HOME=$(CURDIR)/$(BUILD)/$(1) NUM_CORES=$(threads_$(1)) DONT_USE_CELLS='$(DONT_USE)'
 results = $(CURDIR)/$(BUILD)/$(1)/results/asap7/$(1)/base
 corr_views = $(BUILD)/acq_corr/views
 
