@@ -43,6 +43,39 @@ if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne
 global_route -allow_congestion
 global_route -start_incremental
 
+# A register left on a branch net of the tree, beside the buffers of the next level, takes the
+# slow edge of that long net and broke the clock slew limit. It moves to the nearest buffer of
+# that level, whose net is a leaf.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
+  set registers {}
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] && [string match clkbuf* [$inst getName]] && ![string match clkbuf_sram* [$inst getName]]} {
+      lappend buffers $inst
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
+      lappend registers $iterm
+    }
+  }
+  if {![llength $registers] || ![llength $buffers]} continue
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set nearest {}
+    foreach buffer $buffers {
+      lassign [$buffer getLocation] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$nearest eq {} || $distance < [lindex $nearest 0]} { set nearest [list $distance $buffer] }
+    }
+    set leaf [[[lindex $nearest 1] findITerm Y] getNet]
+    $iterm disconnect
+    $iterm connect $leaf
+    puts "eco: [[$iterm getInst] getName] moved from [$net getName] to [$leaf getName]"
+  }
+}
+
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
