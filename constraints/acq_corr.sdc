@@ -35,8 +35,10 @@ set_load 5 [all_outputs]
 # launched or captured by a core_clk register at the top, near our bus edge.
 set outside [at_mean_arrival core_clk]
 
-# Every input is registered at the bus edge, so the top takes 60 % of the period.
+# The broadcast, command and scan inputs are registered at the bus edge, so the top takes
+# 60 % of the period there. Reset and test mode reach the clock gates through logic and keep 40 %.
 set_input_delay {*}$outside -max 565 $data_inputs
+set_input_delay {*}$outside -max 376 [get_ports {rst_n test_mode}]
 set_input_delay {*}$outside -min 0 $data_inputs
 
 # Outputs hold for 70 ps, since the top's capture registers may be clocked up to the

@@ -174,7 +174,8 @@ shift      0, 2,000 ps           -70, 1,000 ps
 =========  ====================  =====================
 
 So a broadcast, command or scan input must arrive at a partition pin no later than 565 ps after
-the clock edge reaches the partition's registers, and no earlier than that edge. An output
+the clock edge reaches the partition's registers, and no earlier than that edge. ``rst_n`` and
+``test_mode`` must arrive within 376 ps in ``func``. An output
 changes no earlier than 70 ps after the edge, and the top has the 537 ps after the output's
 376 ps to carry and capture it. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs see 5 fF.
 
@@ -191,25 +192,23 @@ The run fails on any negative margin and on any input it cannot read. ``make own
 feeds it a missing top SPEF, and the partition's input budget moved to just past and just
 inside the broadcast setup margin of ``u_corr0``.
 
-On the routed levels of ``runs/corr_route_2.rst`` and ``runs/top_route_2.rst`` every session
-still fails, by much less than on the first pass, whose stale placed views had put the clock
-at the partition pins 0.9 to 2.5 ns late. The clock now reaches the ``clk`` pins at 214 to 242
-ps (``u_corr0``, ``u_corr2``) and 230 to 261 ps (``u_corr1``, ``u_corr3``) at SS, so the legs of
-the east column are about 17 ps longer. The worst figures at SS in ``func`` are these.
+On the routed levels of ``runs/corr_route_3.rst`` and ``runs/top_route_4.rst``, with this
+split, every broadcast, command and scan input passes in both modes at SS and FF. The checks
+count 15 misses.
 
-=========  ====================================================  ==================================
-Instance   Worst setup margin                                    Worst hold margin
-=========  ====================================================  ==================================
-u_corr0    -169.7 ps (``scan_in[3]``)                            -24.0 ps (``st_ref_free``)
-u_corr1    -110.9 ps (``cmd_lags[7]``), -87.2 ps (``bc_valid``)  -9.6 ps (``st_ingest_free``)
-u_corr2    -71.5 ps (``scan_in[1]``)                             -46.0 ps (``st_ref_free``)
-u_corr3    -133.8 ps (``cmd_lags[7]``), -63.8 ps (``bc_valid``)  -8.7 ps (``res_lag0[2]``)
-=========  ====================================================  ==================================
+=====================================  ============================================
+Port group                             Worst margin
+=====================================  ============================================
+``scan_out[0]``, setup, ``func``       -54.0 ps (``u_corr0``, SS)
+``scan_out[0]``, setup, ``shift``      -234.2 ps (``u_corr0``, SS)
+``res_*`` and ``st_*``, hold, ``func``  -13.6 ps (``u_corr1``, ``res_tag[5]``, SS)
+=====================================  ============================================
 
-The sessions count 13 misses at SS and 4 at FF in ``func``, and more in ``shift``. The top
-uses more of each path than its share of the budget, while the partition uses far less of its
-537 ps, so sign-off of the top through the partition views meets these paths within 20 ps. The
-budgets of the specification are therefore not yet held as a contract between the levels.
+The top carries chain 0 of each partition on across the die, so ``scan_out[0]`` needs the
+same split as the scan inputs. The outputs' hold misses come from the top's capture registers,
+which sit later than the partition's mean by more than the 70 ps that the budget allows. The
+top times the partitions by their views, where these paths pass, so its repair does not see
+them, and the budgets are not yet held as a contract between the levels.
 
 Estimated models
 ----------------
@@ -280,30 +279,22 @@ Open items
 ----------
 
 The design is not signed off. In plain words, the rows of ``signoff/pending`` say this. The
-figures are from the routed partition of ``runs/corr_route_2.rst`` and the routed top of
-``runs/top_route_3.rst``, which was built on the routed partition's views and closed by an
-ECO stage on its routed database.
+figures are from the routed partition of ``runs/corr_route_3.rst`` and the routed top of
+``runs/top_route_4.rst``, which was built on the routed partition's views and closed by an
+ECO stage on its routed database. The partition of that build had no ECO stage.
 
-* ``scan_in[18]`` drives the scan input of chain 18's first flop with no port buffer between,
-  which sign-off's electrical check fails. Integration sees a flop's scan input on that pin.
-* The top's layout is not yet clean. After the ECO stage's detailed route its wires carry none
-  of the router's patches, so sign-off's DRC finds 14,305 V1 enclosure and 1,492 corner-spacing
-  errors, its routing check the matching min-area markers, and LVS three M2 shapes of the
-  database missing from the GDS. The route stage's database before the ECO has the patches but
-  misses timing by 27 ps (setup) and 14 ps (fast hold). The GDS of this build must not be
-  merged into a chip.
-* The partition's sequential check against the RTL leaves 239 registers unproved on the routed
-  netlist, only once the scan chains are stitched. It is listed as a fault of the sign-off
-  command, and the proof that the routed netlist equals the synthesized one stands in.
-* The partition's own sign-off run is open on that item, so the top's check of its levels is
-  open too.
-* The partition port budgets miss at the scan inputs, which the top feeds from its pins across
-  the die, at the east partitions' command inputs, and by up to 34.5 ps on the hold budget of
-  the status and result outputs. Timed through the partition views every path passes, so the
-  misses are against the budgets' split between the levels, not against the period.
+* The partition misses setup by 10.0 ps on one transform path, and one of its registers sees a
+  92.3 ps clock edge against 60 ps. Its own sign-off fails on these, so the top's check of its
+  levels is open too.
+* At the top, 12 clock pins of ``ref_clk`` see 63.4 ps against 60 ps, and one data pin
+  325.6 ps against 320 ps.
+* Flat timing of both levels misses on the partition's setup path and by 1.7 ps of hold at
+  ``scan_in[18]``, and the skew across both levels is 107.7 ps at SS against 100 ps.
+* The partition port budgets miss at ``scan_out[0]`` and on the 70 ps hold of the result and
+  status outputs (above).
 
-Top timing in ``func`` and ``shift`` at SS and FF (through the ECO), the top's clocks, slew and capacitance,
-static drop on every rail, insertion delay (510.9 ps at SS) and skew (85.1 ps) across both
-levels, flat timing of both levels, partition utilization (53.4 %), the top's channels
-(11.21 um), routing at both levels and the scan output buffers meet their targets. The
-partition's ``st_idle`` output, which nothing at the top read, has been removed.
+Top timing in ``func`` and ``shift`` at SS and FF through the partition views, the top's port
+buffers and capacitance, static drop on every rail, insertion delay (545.4 ps at SS), partition
+utilization (53.6 %), the top's channels (11.21 um), LVS of both levels and the scan chains
+through both routed netlists meet their targets. The partition's ``st_idle`` output, which
+nothing at the top read, has been removed.

@@ -1189,9 +1189,12 @@ Partition port budgets
 Every partition port is launched or captured by a register of the top near the bus edge (the
 pair register of the broadcast, the command registers and the result registers). Port delays
 count from the mean clock arrival at the partition's own registers, so they already include the
-partition's own 200 ps of insertion, and they must hold in all four placements. Every input is
-registered next to the bus edge, where the port buffer, the wire and the register's setup take
-well under 200 ps, so the top gets most of the period. Outside the partition an input path is
+partition's own 200 ps of insertion, and they must hold in all four placements. The broadcast,
+command and scan inputs are registered next to the bus edge, where the port buffer, the wire and
+the register's setup take well under 200 ps, so the top gets most of the period there. ``rst_n``
+and ``test_mode`` reach the clock gates through logic and keep 40 %, 376 ps: given 565 ps,
+``rst_n`` missed by 45 ps at the transform's clock gate after global routing
+(``runs/corr_route_3.rst``). Outside the partition an input path is
 the top register's clock-to-output (about 60 ps at SS), up to 300 ps of buffered wire from the
 scheduler to the far partition, and half of the 100 ps skew, so about 410 ps. We give it 60 %
 of the period, 565 ps, which leaves the partition 941 - 28 - 565 = 348 ps from the pin to its
@@ -1244,13 +1247,18 @@ against the PLL's 1 ns setup and hold.
 Timing ECO
 ~~~~~~~~~~
 
-The top's last violations are mended on its routed database by a stage of its own
-(``flow/common/eco.tcl``, ``make acq_top-eco``), between detailed routing and the final stage.
+The last violations of each level are mended on its routed database by a stage of its own
+(``flow/common/eco.tcl``, ``make acq_corr-eco`` and ``make acq_top-eco``), between detailed
+routing and the final stage.
 A first session (``flow/common/eco_report.tcl``) extracts the routed top with the flow's
 extraction rules, writes the SPEF and times it in the slow and the fast corner each, as
 sign-off times them. On the second pass that reproduced sign-off's figures to the hundredth of
-a picosecond (setup -20.23 ps, fast-corner hold -12.48 ps and the ten slew misses). The ECO
-session reads that SPEF into both corners and runs the design repair (slew and capacitance,
+a picosecond (setup -20.23 ps, fast-corner hold -12.48 ps and the ten slew misses), and on the
+partition of ``runs/corr_route_3.rst`` it gave sign-off's -10.03 ps. The ECO session reads that
+SPEF into both corners. It first moves each register that the tree builder left on a branch net,
+beside the buffers of the next level, to the nearest of those buffers, because such a net also
+carries the SRAM clock buffers hung on after the tree and its slow edge broke the clock slew
+limit at one partition register. It then runs the design repair (slew and capacitance,
 10 % margin), setup repair (5 ps) and hold repair (8 ps). It legalizes the new and resized
 cells while every other cell stays locked. An incremental global route gives the changed nets
 new guides, only those nets lose their wires, and the detailed router routes them around the

@@ -29,11 +29,19 @@ name = "fakeram_256x64"
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.565]
+input_ns = [0.0, 0.376]
 output_ns = [-0.070, 0.376]
 against = "mean"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# inputs registered at the bus edge
+[[timing.port]]
+name = ["bc_*", "cmd_*", "scan_in*", "scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.565]
+against = "mean"
+driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["*"]
