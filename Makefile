@@ -97,27 +97,28 @@ $(1)-route: $(BUILD)/$(1)/stamps/route.done
 $(1)-final: $(BUILD)/$(1)/stamps/final.done
 endef
 
-$(eval $(call stage_rules,acq_corr,route))
+$(eval $(call stage_rules,acq_corr,eco))
 $(eval $(call stage_rules,acq_top,eco))
 
-# The top's timing ECO on its routed database (flow/common/eco.tcl): design and timing repair
-# from the extracted parasitics of both corners, then routing of the changed nets only. The
-# extraction before and after runs in sessions of its own (flow/common/eco_report.tcl). The
-# final stage starts from the result. The margins are in ps, the slew margin in percent.
+# Timing ECO of each level on its routed database (flow/common/eco.tcl): design and timing
+# repair from the extracted parasitics of both corners, then routing of the changed nets only.
+# The extraction before and after runs in sessions of its own (flow/common/eco_report.tcl).
+# The final stage starts from the result. The margins are in ps, the slew margin in percent.
 eco_margins = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8 ECO_SLEW_MARGIN=10
-eco_stem = $(call results,acq_top)/5_4_eco
-$(eval $(call hash_rule,acq_top,eco,flow/common/eco.tcl flow/common/eco_report.tcl,$(eco_margins)))
-.PHONY: acq_top-eco
-acq_top-eco: $(BUILD)/acq_top/stamps/eco.done
-$(BUILD)/acq_top/stamps/eco.done: $(BUILD)/acq_top/stamps/route.done $(BUILD)/acq_top/stamps/eco.hash
-	rm -f $(eco_stem).done
-	ECO_REPORT_ODB=5_route_pre_eco.odb ECO_REPORT_SPEF=$(eco_stem)_before.spef ECO_REPORT_LABEL=before \
-	  $(call orfs,acq_top) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_report.tcl RUN_LOG_NAME_STEM=5_4_eco_before
-	$(eco_margins) ECO_SPEF=$(eco_stem)_before.spef \
-	  $(call orfs,acq_top) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	test -f $(eco_stem).done
-	ECO_REPORT_ODB=5_route.odb ECO_REPORT_SPEF=$(eco_stem)_after.spef ECO_REPORT_LABEL=after \
-	  $(call orfs,acq_top) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_report.tcl RUN_LOG_NAME_STEM=5_4_eco_after
+eco_scripts = flow/common/eco.tcl flow/common/eco_report.tcl
+$(eval $(call hash_rule,acq_corr,eco,$(eco_scripts),$(eco_margins)))
+$(eval $(call hash_rule,acq_top,eco,$(eco_scripts),$(eco_margins)))
+.PHONY: acq_corr-eco acq_top-eco
+acq_corr-eco acq_top-eco: %-eco: $(BUILD)/%/stamps/eco.done
+$(BUILD)/%/stamps/eco.done: $(BUILD)/%/stamps/route.done $(BUILD)/%/stamps/eco.hash
+	rm -f $(call results,$*)/5_4_eco.done
+	ECO_REPORT_ODB=5_route_pre_eco.odb ECO_REPORT_SPEF=$(call results,$*)/5_4_eco_before.spef ECO_REPORT_LABEL=before \
+	  $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_report.tcl RUN_LOG_NAME_STEM=5_4_eco_before
+	$(eco_margins) ECO_SPEF=$(call results,$*)/5_4_eco_before.spef \
+	  $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(call results,$*)/5_4_eco.done
+	ECO_REPORT_ODB=5_route.odb ECO_REPORT_SPEF=$(call results,$*)/5_4_eco_after.spef ECO_REPORT_LABEL=after \
+	  $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_report.tcl RUN_LOG_NAME_STEM=5_4_eco_after
 	touch $@
 
 corr: acq_corr-place
