@@ -270,3 +270,59 @@ level (``make pictures``).
      - 0
      - 0 router markers, LVS three M2 shapes missing from the GDS, DRC 15,806 errors (no routing patches after the ECO)
      - 14,690 logic cells (size check)
+   * - ``corr_route_3``, first start
+     - detailed route (stopped)
+     - -45.0 ps (global route, ``rst_n`` at 565 ps)
+     - not measured
+     - not measured
+     - 0
+     - not run
+     - not measured
+   * - ``corr_route_3``, global route
+     - global route
+     - -0.03 ps
+     - -0.03 ps
+     - +10.0 ps
+     - 0
+     - not run
+     - not measured
+   * - ``corr_route_3``
+     - GDS
+     - -10.0 ps (SS)
+     - -18.4 ps
+     - +5.1 ps (FF)
+     - 0
+     - 0 router markers
+     - 12,772 um2, 53.6 %
+   * - ``signoff_4``, ``acq_corr``
+     - sign-off of ``corr_route_3``, one whole run
+     - -10.0 ps
+     - -18.4 ps
+     - +5.1 ps (FF)
+     - 0
+     - DRC and LVS clean; clocks one pin at 92.3 ps
+     - 52,322 synthesized cells
+   * - ``top_route_4``, before the ECO stage
+     - detailed route
+     - -24.7 ps
+     - -120 ps
+     - -17.7 ps (FF)
+     - 0
+     - 0 router markers
+     - not measured
+   * - ``top_route_4``
+     - GDS, through the ECO stage
+     - +7.0 ps (views), -10.0 ps (flat, the partition's path)
+     - 0 ps (views)
+     - +8.7 ps (views, FF), -1.7 ps (flat, SS)
+     - 0
+     - 0 router markers
+     - 110,649 um2, 68 %
+   * - ``signoff_4``, ``acq_top``
+     - sign-off of ``top_route_4`` in five parts
+     - +7.0 ps
+     - 0 ps
+     - +8.7 ps (FF)
+     - 0
+     - 0 router markers, LVS clean, DRC and routing check not finished
+     - 14,690 logic cells (size check)
