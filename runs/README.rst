@@ -324,5 +324,5 @@ level (``make pictures``).
      - 0 ps
      - +8.7 ps (FF)
      - 0
-     - 0 router markers, LVS clean, DRC and routing check not finished
+     - 0 router markers, routing rules and LVS clean, DRC not finished
      - 14,690 logic cells (size check)

@@ -35,7 +35,7 @@ violation left, but that trial was stopped before its detailed route ended.
 
 At the top, the ECO stage now keeps the router's patches and routes only the nets that it
 changes (31,408 patch shapes in the final DEF against 157 on `top_route_3`), and setup, hold,
-static drop, port buffers and LVS pass. Open at the top: 12 `ref_clk` clock pins with a
+static drop, port buffers, the routing rules and LVS pass. Open at the top: 12 `ref_clk` clock pins with a
 63.4 ps edge against 60 ps, one data pin at 325.6 ps against 320 ps after the ECO's route,
 and `levels`, which follows the partition. Flat timing fails on the partition's setup path and
 by 1.7 ps of hold at one top scan input, and the skew across both levels is 107.7 ps at SS
@@ -50,7 +50,7 @@ The partition's sign-off is one whole run (`build/signoff/acq_corr`, signoff
 1.6d). The top's ran in parts side by side on the same databases: sources and mutants
 (`acq_top_src4`), layout and timing with `--record` (`acq_top_layout4`), gate-level
 simulation (`acq_top_gatesim4`), routing and LVS (`acq_top_route4`) and DRC (`acq_top_drc4`).
-The top's routing check and DRC had not finished when this landed, so neither is judged here.
+The top's DRC had not finished when this landed, so it is not judged here.
 A single `make signoff` from a clean checkout has not been run. The RTL is frozen at
 `52a5431`, with one change since: the partitions' unread `st_idle` output was removed (commit
 `29f6697`).
@@ -73,7 +73,7 @@ A single `make signoff` from a clean checkout has not been run. The RTL is froze
 | Static IR drop, partition | 1 % of the 3 % | 0.31 % | partition sign-off, ir | met |
 | Static IR drop, top | 2 % per rail and on `VDD_PLL` | VDD 1.62 %, VSS 1.59 %, `VDD_PLL` 0.65 %; with the partition's 0.31 %, at most 1.93 % per core rail against 3 % | top sign-off, ir | met |
 | Electrical (slew, capacitance, port buffers) | sign-off's limits | partition passes; top: port buffers and capacitance pass, one pin at 325.6 ps against 320 ps | sign-off, electrical | pending at the top |
-| Routing | no marker | router: none at either level; sign-off's rule check: partition passes, top not finished when this landed | sign-off, routing | pending at the top |
+| Routing | no marker | router: none at either level; sign-off's rule check passes at both levels | sign-off, routing | met |
 | DRC, LVS | clean | partition clean; top LVS clean; top DRC not finished when this landed | sign-off, drc and lvs | pending at the top |
 | Coverage | 90 % lines and branches | top 99.2 % and 98.9 %, partition 99.6 % and 99.4 % | sign-off, coverage | met |
 | Mutants | 85 % and 70 % | top 28 of 30 and 19 of 20, partition 29 of 30 and 18 of 20 | sign-off, mutants | met |
