@@ -295,6 +295,6 @@ ECO stage on its routed database. The partition of that build had no ECO stage.
 
 Top timing in ``func`` and ``shift`` at SS and FF through the partition views, the top's port
 buffers and capacitance, static drop on every rail, insertion delay (545.4 ps at SS), partition
-utilization (53.6 %), the top's channels (11.21 um), LVS of both levels and the scan chains
-through both routed netlists meet their targets. The partition's ``st_idle`` output, which
+utilization (53.6 %), the top's channels (11.21 um), the routing rules and LVS of both levels
+and the scan chains through both routed netlists meet their targets. The partition's ``st_idle`` output, which
 nothing at the top read, has been removed.
