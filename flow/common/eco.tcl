@@ -11,10 +11,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
-
 # the pins of every net, so that changed nets can be found after the repairs
 proc net_pins {block} {
   set pins {}
@@ -38,9 +34,15 @@ source $::env(PLATFORM_DIR)/fastroute.tcl
 if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
   source $::env(PRE_GLOBAL_ROUTE_TCL)
 }
-# A global route of every net gives the repairs their parasitics and the incremental router
-# its state. The routed wires stay.
+# A global route of every net gives the incremental router its state. The routed wires stay.
+# Nets keep their extracted parasitics, and a net that a repair changes gets the global
+# route's estimate. Without it a changed net is timed by a wire load model with no wire, and
+# the top's ECO left one broadcast net at 326 ps of slew against 320 (runs/top_route_4.rst).
 global_route -allow_congestion
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
 global_route -start_incremental
 
 # A register left on a branch net of the tree, beside the buffers of the next level, takes the
