@@ -46,7 +46,7 @@ $(eval $(call hash_rule,acq_top,synth,$$(top_sources) flow/acq_top/config.mk $(c
 $(eval $(call hash_rule,acq_top,floorplan,constraints/acq_top.sdc constraints/acq_top_flow.sdc $(corr_views)/acq_corr.lef $(corr_views)/acq_corr_slow.lib $(corr_views)/acq_corr_fast.lib $(common_floorplan) flow/acq_top/pins.tcl flow/acq_top/macros.tcl flow/acq_top/pdn.tcl flow/acq_top/pdn_pll.tcl))
 $(eval $(call hash_rule,acq_top,place,$(common_place) flow/acq_top/global_place.tcl flow/acq_top/repair.tcl flow/acq_top/detail_place.tcl))
 $(eval $(call hash_rule,acq_corr,cts,constraints/acq_corr_flow.sdc $(common_cts)))
-$(eval $(call hash_rule,acq_top,cts,constraints/acq_top_flow.sdc $(common_cts) flow/acq_top/clock_trunk.tcl flow/acq_top/clock_plan.tcl flow/acq_top/global_route.tcl))
+$(eval $(call hash_rule,acq_top,cts,constraints/acq_top_flow.sdc $(common_cts) flow/acq_top/clock_trunk.tcl flow/acq_top/clock_plan.tcl flow/acq_top/global_route.tcl $(corr_views)/acq_corr_slow.latency))
 
 # Each stage runs the flow's own steps unconditionally, from the saved database of the
 # stage before it. The SDC enters at the floorplan, so that a change of constraints does
@@ -171,7 +171,8 @@ $(corr_views)/acq_corr_%.lib: $(BUILD)/acq_corr/stamps/$(VIEW_STAGE).done $(BUIL
 	  VIEW_SDC=constraints/acq_corr.sdc VIEW_LIBS="$(call libs,acq_corr,$(view_libs_$*))" VIEW_NAME=acq_corr VIEW_DIR=$(@D) \
 	  FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash flow/common/views.tcl > $(@D)/views_$*.log 2>&1 \
 	  || { tail -20 $(@D)/views_$*.log; exit 1; }
-# Sign-off reads the typical view too, so all three come from the same stage.
+# Sign-off reads the typical view too, so all three come from the same stage. The slow
+# session also writes the mean register latency that the top's clock plan balances to.
 $(BUILD)/acq_top/stamps/synth.hash: $(corr_views)/acq_corr_slow.lib $(corr_views)/acq_corr_typical.lib \
   $(corr_views)/acq_corr_fast.lib
 

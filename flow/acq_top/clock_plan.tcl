@@ -143,8 +143,19 @@ if {![regexp {timing_type : min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*valu
 if {$shortest < 50 || $longest > 595 || $longest < $shortest} {
   error "clock_plan.tcl: partition clock tree path $shortest to $longest ps is not a plausible tree"
 }
-set partition_latency [expr {($shortest + $longest) / 2.0}]
-puts "clock_plan: partition tree path $shortest to $longest ps, latency taken as $partition_latency ps"
+
+# The mean arrival at the partition's registers lay 18 ps below the midpoint of its tree
+# paths, and a spine balanced to the midpoint was clocked that much late (runs/top_route_4.rst).
+set latency_file [open $::env(ACQ_PARTITION_LATENCY)]
+set partition_latency ""
+foreach line [split [read $latency_file] "\n"] {
+  if {[lindex $line 0] eq "core_clk"} { set partition_latency [lindex $line 1] }
+}
+close $latency_file
+if {$partition_latency eq "" || $partition_latency < $shortest || $partition_latency > $longest} {
+  error "clock_plan.tcl: partition mean latency '$partition_latency' not within its tree paths $shortest to $longest ps"
+}
+puts "clock_plan: partition tree path $shortest to $longest ps, mean register latency $partition_latency ps"
 
 # The tree builder's root buffer hangs on the end of the trunk, at the centre of the spine.
 set trunk_net [$block findNet $::acq_trunk_net]
@@ -330,3 +341,48 @@ foreach branch $branches {
 }
 summary "partition pins" $pins
 puts [format "clock_plan: partition flops near %.1f ps" [expr {[mean_arrival $pins] + $partition_latency}]]
+
+# Reference clock: the tree builder hangs the PLL's reference pin and the clock mux at the
+# south end on the same nets as the reference-clock registers in the west column, 160 um
+# north, so their pins saw the whole column's wire (63 ps at TT, runs/top_route_4.rst).
+# Registers that lie more than 40 um from another sink of their net move to a buffer at
+# their centre, and the long wire then carries one load.
+set pending [list [$block findNet ref_clk]]
+set index 0
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set registers {}
+  set others {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend pending [[$inst findITerm Y] getNet]
+    } elseif {[regexp {DFF|^SDF} $master] && [$iterm isClocked]} {
+      lappend registers $iterm
+    } elseif {![string match clkload* [$inst getName]]} {
+      lappend others $iterm
+    }
+  }
+  if {![llength $registers] || ![llength $others]} continue
+  set xs [lmap pin $registers { lindex [$pin getAvgXY] 1 }]
+  set ys [lmap pin $registers { lindex [$pin getAvgXY] 2 }]
+  set x [expr {[mean $xs] / $dbu}]
+  set y [expr {[mean $ys] / $dbu}]
+  set nearest inf
+  foreach pin $others {
+    lassign [$pin getAvgXY] found other_x other_y
+    set nearest [expr {min($nearest, abs($other_x / $dbu - $x) + abs($other_y / $dbu - $y))}]
+  }
+  if {$nearest < 40} continue
+  set register_net [add_buffer clock_ref_$index $stage $net $x $y]
+  foreach pin $registers {
+    $pin disconnect
+    $pin connect $register_net
+  }
+  puts [format "clock_plan: %d registers of %s onto clock_ref_%d at (%.1f, %.1f) um, %.1f um from its other sinks" \
+    [llength $registers] [$net getName] $index $x $y $nearest]
+  incr index
+}

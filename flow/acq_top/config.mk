@@ -28,6 +28,7 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_2
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PROJECT_DIR)/views/acq_pll_ss.lib $(CORR_VIEWS)/acq_corr_slow.lib
 # the partition's tree path, which the top's clock plan balances against
 export ACQ_PARTITION_VIEW = $(CORR_VIEWS)/acq_corr_slow.lib
+export ACQ_PARTITION_LATENCY = $(CORR_VIEWS)/acq_corr_slow.latency
 
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PROJECT_DIR)/views/acq_pll_ff.lib $(CORR_VIEWS)/acq_corr_fast.lib

@@ -20,6 +20,16 @@ if {$::env(VIEW_SPEF) ne ""} {
 
 # write_timing_model adds the clock's source latency, so it is zeroed.
 set_clock_latency -source 0 [all_clocks]
+
+# The top balances its tree to the mean arrival at our registers, which the view's shortest
+# and longest tree paths do not give.
+if {$::clock_tree_built} {
+  set latency_file [open $::env(VIEW_DIR)/$::env(VIEW_NAME)_$corner.latency w]
+  foreach clock [all_clocks] {
+    puts $latency_file [format "%s %.1f" [get_name $clock] [mean_clock_arrival $clock]]
+  }
+  close $latency_file
+}
 write_timing_model -library_name $::env(VIEW_NAME)_$corner $::env(VIEW_DIR)/$::env(VIEW_NAME)_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(VIEW_NAME).lef
