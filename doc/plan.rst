@@ -1157,10 +1157,19 @@ The tree is built in three steps.
   east legs came out 17 ps longer than the west ones.
 * After the tree, ``flow/acq_top/clock_plan.tcl`` moves the spine's tree behind a line of BUFx8
   at its root until its free flops are clocked with the partitions' flops, at the clock pin
-  arrival plus the midpoint of the partition view's tree path. Each clock gate, each SRAM clock
+  arrival plus the mean latency of the partition's registers. The slow view's session writes
+  that mean beside the view (``acq_corr_slow.latency``), because the view itself gives only
+  the shortest and longest tree paths. Their midpoint lay 18 ps above the mean on the build of
+  ``runs/corr_route_3.rst``, and a spine balanced to it was clocked that much late. Each clock gate, each SRAM clock
   buffer and each subtree whose flops sit more than 20 ps off the spine's mean is then fed from
   the line tap that brings its sinks to the mean, through a buffer at the tap and one beside it.
   Gated branches are therefore balanced without chains of delay buffers.
+
+The reference clock's tree is the tree builder's, with one change. The tree builder put the
+PLL's reference pin and the clock mux, at the south end of the west column, on the same nets as
+the reference-clock registers 160 um north of them, which then saw a 63 ps edge at TT against
+the 60 ps limit (``runs/top_route_4.rst``). The clock plan moves every register that lies more
+than 40 um from the other sinks of its net onto a BUFx8 at the registers' centre.
 
 The split costs on-chip variation. A path between a spine flop and a partition flop shares only
 the trunk, and each side has about 280 ps of its own (legs and partition tree, or line and

@@ -35,14 +35,7 @@ if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne
   source $::env(PRE_GLOBAL_ROUTE_TCL)
 }
 # A global route of every net gives the incremental router its state. The routed wires stay.
-# Nets keep their extracted parasitics, and a net that a repair changes gets the global
-# route's estimate. Without it a changed net is timed by a wire load model with no wire, and
-# the top's ECO left one broadcast net at 326 ps of slew against 320 (runs/top_route_4.rst).
 global_route -allow_congestion
-estimate_parasitics -global_routing
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
 global_route -start_incremental
 
 # A register left on a branch net of the tree, beside the buffers of the next level, takes the
@@ -76,6 +69,16 @@ foreach net [$block getNets] {
     $iterm connect $leaf
     puts "eco: [[$iterm getInst] getName] moved from [$net getName] to [$leaf getName]"
   }
+}
+
+# Nets keep their extracted parasitics, and a net that a repair changes gets the global
+# route's estimate. Without it a changed net is timed by a wire load model with no wire, and
+# the top's ECO left one broadcast net at 326 ps of slew against 320 (runs/top_route_4.rst).
+# The estimate must follow the moves above, or the repairs stop at nets it has not seen
+# (EST-0104).
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
@@ -140,8 +143,29 @@ dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  -verbose 1
+
+# The router can stop at a pin of an untouched net next to a new cell, which then has no
+# access point (DRT-1231, seen on the partition). That net loses its wires too and the route
+# starts again. The pins are read from this session's log, since the error carries no name.
+set log_name $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+      -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1} message]} break
+  if {$attempt == 4 || ![string match *DRT-1231* $message]} { error $message }
+  set log [open $log_name]
+  set text [read $log]
+  close $log
+  set blocked [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {![llength $blocked]} { error "eco.tcl: DRT-1231 but no pin named in $log_name" }
+  foreach {line pin} $blocked {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} { error "eco.tcl: no pin $pin" }
+    set net [$iterm getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    puts "eco: route attempt $attempt stopped at $pin, wires of [$net getName] removed"
+  }
+}
 if {![design_is_routed]} {
   error "eco.tcl: the design has unrouted nets after the ECO"
 }
