@@ -126,6 +126,17 @@ now miss at the partitions' ``scan_out[0]`` (setup, both modes) and by up to 13.
 new split; the scan inputs and the command inputs pass.
 
 Sign-off's routing check passes (6 of 7 items, the seventh being the stale pending row that
-had to go, 1,909 s). Its DRC was still running when the record was written and is not judged
-here. The scan shift simulation passed through all 22 chains of the routed
+had to go, 1,909 s). Its DRC did not finish in that session. It was run again on the same GDS
+in the next session (``--only drc``, out ``acq_top_drc5``, 5,992 s) and found nothing to
+judge: no wire, via or pin of the database is missing from the GDS, and the deck's 258 rules
+leave 0 markers outside the 18 rules that stock blocks break too (718,999 markers there). The
+deck ran on 341 of the die's 1,702 windows, the sample that sign-off draws. Its only failing
+item was the pending row, which is removed.
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 5992 s
+           fail pending/*: nothing fails under the pending row acq_top:drc:*: remove the row
+           note: the deck ran on 341 of the die's 1702 windows; --seed draws others
+           note: 718999 markers lie in 18 rules that stock blocks break too, and are not judged The scan shift simulation passed through all 22 chains of the routed
 top and all 4 of the partition, and the four-state simulation passed at both levels.
