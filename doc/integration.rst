@@ -253,6 +253,10 @@ File                                Content
 ``lef/acq_top.lef``                 the top's abstract (``write_abstract_lef`` of its
                                     ``6_final.odb``)
 ``lib/acq_corr_<corner>.lib``       the partition's timing views, slow, fast and typical
+``lib/acq_corr_<corner>.latency``   the mean clock latency from ``clk`` to the partition's
+                                    registers at that corner, in ps, which the top's tree is
+                                    balanced to (the views give only the shortest and longest
+                                    tree paths)
 ``lib/acq_top_<corner>.lib``        the top's timing views, one corner a session
 ``netlist/<level>.v``               final netlists without physical cells, for timing
 ``netlist/<level>.pg.v``            netlists with taps, fill, decaps and supply pins for LVS

@@ -40,7 +40,8 @@ handoff: $(handoff_parts)
 handoff-inputs:
 	@missing=0; for file in $(HANDOFF_CORR_GDS) $(HANDOFF_TOP_GDS) \
 	    $(addprefix $(HANDOFF_CORR_RESULTS)/6_final.,odb v spef) $(addprefix $(HANDOFF_TOP_RESULTS)/6_final.,odb v spef) \
-	    $(HANDOFF_CORR_VIEWS)/acq_corr.lef $(handoff_corners:%=$(HANDOFF_CORR_VIEWS)/acq_corr_%.lib); do \
+	    $(HANDOFF_CORR_VIEWS)/acq_corr.lef $(handoff_corners:%=$(HANDOFF_CORR_VIEWS)/acq_corr_%.lib) \
+	    $(handoff_corners:%=$(HANDOFF_CORR_VIEWS)/acq_corr_%.latency); do \
 	  [ -r $$file ] || { echo "FAIL handoff: no file $$file"; missing=1; }; \
 	done; exit $$missing
 	rm -rf $(HANDOFF)
@@ -59,6 +60,7 @@ handoff-lef: handoff-inputs handoff-top-view-slow
 # One corner a session, as the partition's views are written
 handoff-lib: handoff-inputs $(handoff_corners:%=handoff-top-view-%)
 	cp $(handoff_corners:%=$(HANDOFF_CORR_VIEWS)/acq_corr_%.lib) $(HANDOFF)/lib/
+	cp $(handoff_corners:%=$(HANDOFF_CORR_VIEWS)/acq_corr_%.latency) $(HANDOFF)/lib/
 
 $(handoff_corners:%=handoff-top-view-%): handoff-top-view-%: handoff-inputs
 	mkdir -p $(HANDOFF)/work/top_$*
