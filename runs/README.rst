@@ -324,5 +324,37 @@ level (``make pictures``).
      - 0 ps
      - +8.7 ps (FF)
      - 0
-     - 0 router markers, routing rules and LVS clean, DRC not finished
+     - 0 router markers, routing rules and LVS clean; DRC 0 markers outside the stock rules (next session, ``acq_top_drc5``)
      - 14,690 logic cells (size check)
+   * - ``corr_route_4``, ECO starts 1 to 3
+     - ECO stage (stopped at EST-0104, DRT-1231, then 72 router markers)
+     - +16.7 ps (SS, third start)
+     - 0 ps
+     - +7.9 ps (FF)
+     - 0
+     - 72 router markers
+     - not measured
+   * - ``corr_route_4``
+     - GDS, through the ECO stage (fourth start)
+     - +16.8 ps (SS)
+     - 0 ps
+     - +7.6 ps (FF)
+     - 0
+     - 46 router markers; sign-off's routing, DRC and LVS clean
+     - 7,094 um2 of cells
+   * - ``top_route_5``, before the ECO stage
+     - detailed route
+     - -43.3 ps (path delay group), -0.8 ps (core_clk)
+     - -2,918 ps
+     - -9.7 ps (FF)
+     - 0
+     - 0 router markers
+     - not measured
+   * - ``top_route_5``
+     - GDS, through the ECO stage
+     - +7.3 ps (views and flat)
+     - 0 ps
+     - +2.2 ps (views, SS), -15.5 ps (flat, SS)
+     - 0
+     - 0 router markers
+     - 2,549 um2 of standard cells at the top (sign-off)

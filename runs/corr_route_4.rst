@@ -69,6 +69,17 @@ hold FF                +5.10       +7.58
 The views of this partition give a clock tree path of 184.8 to 265.9 ps at SS, and a mean
 register latency of 201.6 ps at SS, 156.0 ps at TT and 131.7 ps at FF.
 
-Next: the shorts come from routing a long clock branch net again inside a finished route. A
-scratch route that also removes the wires of every net named in the router's remaining
-violations, and routes once more, was started on this database.
+The shorts come from routing a long clock branch net again inside a finished route. A scratch
+session on this routed database (4 threads, ``5_route.odb``) removed the wires of the 31 nets
+that the remaining violations name, global-routed afresh and routed again:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 143.
+   [INFO DRT-0199]   Number of violations = 8.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The ECO stage now ends with that step whenever the router leaves violations (commit
+``587356a``). It was not run through the stage in this session, so the partition of this run
+keeps its 46 violations.

@@ -24,36 +24,42 @@ and the spine's own tree. `runs/acq_top_final.png` shows the routed top and
 ## Status
 
 The design is **not signed off**: only SIGNOFF PASS from `signoff` at every level counts, and
-neither level has it. Both levels were rebuilt from an empty build folder for these figures.
+neither level has it yet.
 
-The partition's sign-off fails on two items. Setup misses by 10.0 ps on one transform path,
-and one register's clock pin has a 92 ps edge against 60 ps, because the tree builder left it
-on a branch net. Its sequential check against the RTL (`rtl`) now passes, so the `tool:` row is
-gone. The partition has no ECO stage in this build. The stage was added after it and was
-tried on a copy, where it moved both registers that sat on branch nets and found no setup
-violation left, but that trial was stopped before its detailed route ended.
+The partition's sign-off run on this build failed only on two pending rows whose items now
+pass (setup and clock slew, which its new ECO stage fixed) and on its record, which still held
+the previous build's setup slack. Everything else passed, DRC, LVS, routing, gate-level
+simulation and mutants among it. A second run with those rows removed and the figures recorded
+was still going when this landed. Its ECO stage took four starts on this build, and each start
+found a fault of the stage that is now fixed (`runs/corr_route_4.rst`). The last start left 46
+violations of the detailed router's own rules around the two clock branch nets that it routed
+again. Sign-off's routing, DRC and LVS checks find nothing there. The stage's final step, which
+routes the nets of any remaining router violation again, came after this build and cleared them
+all in a trial on its database.
 
-At the top, the ECO stage now keeps the router's patches and routes only the nets that it
-changes (31,408 patch shapes in the final DEF against 157 on `top_route_3`), and setup, hold,
-static drop, port buffers, the routing rules and LVS pass. Open at the top: 12 `ref_clk` clock pins with a
-63.4 ps edge against 60 ps, one data pin at 325.6 ps against 320 ps after the ECO's route,
-and `levels`, which follows the partition. Flat timing fails on the partition's setup path and
-by 1.7 ps of hold at one top scan input, and the skew across both levels is 107.7 ps at SS
-against 100, with the partition register on a branch net as its earliest pin. Every miss
-stands in `signoff/pending` with its figure and cause.
+At the top, setup and hold pass in both modes at every corner, and the clock slew and the data
+slew that failed on `top_route_4` now pass: the reference-clock registers have a buffer of
+their own, and the ECO times changed nets by their global-route estimate. The skew across both
+levels now passes (78.8 ps at SS), since the spine is balanced to the partition's mean register
+latency. Open at the top: flat hold at one scan input, the partitions' scan output budgets,
+and `levels`, which waits for the partition's run. The top's IR figures of this build are not
+valid yet, because the partition's run folder was being rewritten when the top's power check
+read it, so the partitions counted with no power (48.1 mW against 265.4 mW on `top_route_4`).
+The top's DRC was still running. Every miss stands in `signoff/pending` with its figure and
+cause.
 
-Figures come from the partition of `runs/corr_route_3.rst` and the top of
-`runs/top_route_4.rst`, built from an empty build folder with the flow files of commit
-`d63b365` (partition to GDS and its views, then the top through its ECO stage to GDS). The
-next commit adds the partition's ECO stage, which these builds did not have.
-The partition's sign-off is one whole run (`build/signoff/acq_corr`, signoff
-1.6d). The top's ran in parts side by side on the same databases: sources and mutants
-(`acq_top_src4`), layout and timing with `--record` (`acq_top_layout4`), gate-level
-simulation (`acq_top_gatesim4`), routing and LVS (`acq_top_route4`) and DRC (`acq_top_drc4`).
-The top's DRC had not finished when this landed, so it is not judged here.
-A single `make signoff` from a clean checkout has not been run. The RTL is frozen at
-`52a5431`, with one change since: the partitions' unread `st_idle` output was removed (commit
-`29f6697`).
+Figures come from the partition of `runs/corr_route_4.rst` (the routed partition of
+`corr_route_3` with the ECO stage of commit `d54714d`) and the top of `runs/top_route_5.rst`
+(flow files of commit `d54714d`, built on the partition's views after the ECO's third start;
+its sign-off reads the views after the fourth, whose mean latency differs by 0.3 ps). The
+partition's sign-off is one whole run (`build/signoff/acq_corr`, signoff 1.6d). The top's ran
+in parts side by side: layout and timing with `--record` (`acq_top_layout6`), gate-level
+simulation (`acq_top_gatesim6`), routing and LVS (`acq_top_route6`) and DRC (`acq_top_drc6`).
+Sources and mutants of the top were not run again, since the top's RTL and bench are unchanged
+since `acq_top_src4`; for the same reason the top's `goals` item on the cycle count had no figure
+in the layout part. A single `make signoff` from a clean checkout has not been run. The RTL is
+frozen at `52a5431`, with one change since: the partitions' unread `st_idle` output was removed
+(commit `29f6697`).
 
 | Target | Requirement | Measured | From | Status |
 |---|---|---|---|---|
@@ -61,60 +67,56 @@ A single `make signoff` from a clean checkout has not been run. The RTL is froze
 | Cycles across a window change | recorded (review R3) | 7,068 | bench run `workload` | recorded |
 | Partition cells | 26,000 planned | 52,322 | partition sign-off, size | estimate corrected |
 | Top's own cells | 15,000 planned | 15,957 | top sign-off, size | near plan |
-| Partition setup and hold, SS and FF, extracted | at least 0 | setup -10.0 ps (SS), hold +5.1 ps | partition sign-off, slack | pending |
-| Top setup and hold, partitions by their views, `func` and `shift` | at least 0 | setup +7.0 ps (SS), hold +8.7 ps (FF); 36 of 36 items pass | top sign-off, slack (`acq_top_layout4`) | met |
-| Flat timing, both levels | at least 0 | `func` SS: setup -10.0 ps (partition path), hold -1.7 ps (`scan_in[18]`); `func` FF: hold +4.2 ps; `shift`: hold +5.9 ps (SS), +7.6 ps (FF) | `flat_timing.tcl` | pending |
-| Insertion delay | at most 595 ps | 545.4 ps at SS, 381.8 ps at FF | `clock_tree.py` | met |
-| Skew across both levels | at most 100 ps | 107.7 ps at SS, 84.0 ps at FF | `clock_tree.py` | pending |
-| Clocks (slew, port skew) | sign-off's limits | partition: one pin at 92.3 ps (TT, limit 60); top: 12 `ref_clk` pins at up to 63.4 ps, 26 of 28 items pass | sign-off, clocks | pending |
-| SLVT share | at most 35 % | 23.15 % | `slvt_share.tcl` on both routed levels | met |
+| Partition setup and hold, SS and FF, extracted | at least 0 | setup +16.8 ps (SS), hold +7.6 ps (FF) | partition sign-off, slack | met |
+| Top setup and hold, partitions by their views, `func` and `shift` | at least 0 | setup +7.3 ps (SS), hold +2.2 ps (SS) and +6.1 ps (FF); 36 of 36 items pass | top sign-off, slack (`acq_top_layout6`) | met |
+| Flat timing, both levels | at least 0 | setup +7.3 ps (`func` SS); hold -15.5 ps (`func` SS) and -6.8 ps (`shift` SS) at `scan_in[18]`, +2.6 ps (`func` FF), +7.6 ps (`shift` FF) | `flat_timing.tcl` | pending |
+| Insertion delay | at most 595 ps | 554.4 ps at SS, 395.8 ps at FF | `clock_tree.py` | met |
+| Skew across both levels | at most 100 ps | 78.8 ps at SS, 86.6 ps at FF | `clock_tree.py` | met |
+| Clocks (slew, port skew) | sign-off's limits | partition passes; top: clock slew at most 29.0 ps (TT, limit 60), every port skew item passes | sign-off, clocks | met |
+| SLVT share | at most 35 % | 23.18 % | `slvt_share.tcl` on both routed levels | met |
 | Partition utilization | 54 % | 53.6 % | `utilization.tcl` | met |
 | Top outline, channels | 1.25:1, at most 12 um | 1.250:1, widest 11.21 um (PLL to `u_corr2`) | `utilization.tcl`, `check_floorplan.tcl` | met |
-| Static IR drop, partition | 1 % of the 3 % | 0.31 % | partition sign-off, ir | met |
-| Static IR drop, top | 2 % per rail and on `VDD_PLL` | VDD 1.62 %, VSS 1.59 %, `VDD_PLL` 0.65 %; with the partition's 0.31 %, at most 1.93 % per core rail against 3 % | top sign-off, ir | met |
-| Electrical (slew, capacitance, port buffers) | sign-off's limits | partition passes; top: port buffers and capacitance pass, one pin at 325.6 ps against 320 ps | sign-off, electrical | pending at the top |
-| Routing | no marker | router: none at either level; sign-off's rule check passes at both levels | sign-off, routing | met |
-| DRC, LVS | clean | partition clean; top LVS clean; top DRC not finished when this landed | sign-off, drc and lvs | pending at the top |
-| Coverage | 90 % lines and branches | top 99.2 % and 98.9 %, partition 99.6 % and 99.4 % | sign-off, coverage | met |
-| Mutants | 85 % and 70 % | top 28 of 30 and 19 of 20, partition 29 of 30 and 18 of 20 | sign-off, mutants | met |
-| Gate-level simulation | bench passes | both levels, 24 of 24 | sign-off, gatesim | met |
+| Static IR drop, partition | 1 % of the 3 % | passes (its second run, still going, gives the figure; 0.31 % on `corr_route_3`) | partition sign-off, ir | met |
+| Static IR drop, top | 2 % per rail and on `VDD_PLL` | not valid on this build: the partitions counted with no power (VDD 0.67 %, VSS 0.96 %, `VDD_PLL` 0.65 % at 48.1 mW); VDD 1.62 %, VSS 1.59 % at 265.4 mW on `top_route_4` | top sign-off, ir | to rerun |
+| Electrical (slew, capacitance, port buffers) | sign-off's limits | both levels pass | sign-off, electrical | met |
+| Routing | no marker | sign-off's rule check passes on the partition; the partition's router left 46 markers of its own rules after the ECO (see above); top router: none | sign-off, routing | partition met, top running |
+| DRC, LVS | clean | partition DRC and LVS clean; top running | sign-off, drc and lvs | partition met, top running |
+| Coverage | 90 % lines and branches | top 99.2 % and 98.9 % (`acq_top_src4`), partition passes | sign-off, coverage | met |
+| Mutants | 85 % and 70 % | top 28 of 30 and 19 of 20 (`acq_top_src4`), partition passes | sign-off, mutants | met |
+| Gate-level simulation | bench passes | partition 24 of 24; top running | sign-off, gatesim | partition met |
 | Scan shift, routed netlists | every chain passes | partition 4 of 4, top 22 of 22 | `scan_shift.py --stage 6_final` | met |
 | Four-state simulation | no unknown control output after reset | both levels pass | `make xstate` | met |
-| Partition port budgets | every port of every instance within its budget | 15 misses: setup at `scan_out[0]` (-54.0 ps `func`, -234.2 ps `shift`), hold of result and status outputs (-13.6 ps); inputs pass (35 misses down to -335.4 ps before the new split) | `make port-budgets` | pending |
+| Partition port budgets | every port of every instance within its budget | setup at the scan outputs, -79.2 ps in `func` and down to -201.3 ps in `shift`; hold at `u_corr3` `res_tag[5]` -3.4 ps; inputs pass | `make port-budgets` | pending |
 
 Open, each with its cause in `signoff/pending` and the run records:
 
-- Partition setup and clock slew. The build had no ECO stage, and the stage that now follows
-  its route has not been run through to the end on it. Its trial moved the two registers that
-  the tree builder had left on branch nets (one of them is also the earliest clock pin of the
-  flat skew figure) and found no setup violation after its design repair.
-- Top clock slew. A `ref_clk` branch net of 16 pins runs 174 um up the west column, and 12 of
-  its pins see 63.4 ps at TT against 60 ps. The tree of the slow clocks is the tree builder's
-  own and needs a shorter branch there.
-- Top slew. One data pin (`place4841/Y`) reads 325.6 ps against 320 ps on the ECO's final
-  route, where the ECO's design repair had worked from global-route estimates for that net.
-- Flat timing. Setup is the partition's path above. Hold misses by 1.7 ps at SS from
-  `scan_in[18]` to the first flop of chain 18, through the port buffer that the stitch now
-  adds, in a path that sign-off's timing of the top by the partition views passes at +22.2 ps.
-- Skew across both levels, 107.7 ps at SS, from the partition register on a branch net
-  (437.7 ps) to the top's result head registers (545.4 ps).
-- `levels` at the top follows the partition's run.
-- Partition port budgets. With the split of this build the inputs pass, but every partition's
-  `scan_out[0]` misses setup (-54.0 ps in `func`, -234.2 ps in `shift`), since the top carries
-  chain 0 on across the die, and the result and status outputs miss their 70 ps hold by up to
-  13.6 ps, which the top's repair cannot see because it times the partitions by their views.
+- Flat hold at `scan_in[18]`: -15.5 ps at SS in `func`, -6.8 ps in `shift`. The path is the
+  port buffer and 44 ps of wire to the first flop of chain 18. In the flat design the port's
+  input delay counts from the mean arrival over all registers, which the partitions' 19,872
+  registers set 20 ps before the top's own (491 against 512 ps at SS), while sign-off's top
+  timing counts from the top's registers and passes.
+- Partition port budgets. The scan outputs miss setup (-79.2 ps in `func`, down to -201.3 ps
+  in `shift`), because the split gave them the same share as the registered outputs although
+  the top carries them on to its own `scan_out` pins, which have a budget of their own. The
+  split is corrected in the specification and the partition's SDC in the next commit, which
+  needs a rebuild of both levels. One result output misses its 70 ps hold by 3.4 ps (13.6 ps
+  on `top_route_4`).
+- `levels` at the top waits for the partition's second run.
+- The top's IR drop is to be measured again once the partition's run is in place.
 - The second mutant draw (`--seed 2`) of the partition stays at 25 of 30 over all modules,
   under the bar, with its survivors explained in the specification. The partition testbench
   catches three more control mutants of that draw.
-- The partition's clock tree stage inserted 1,878 hold buffers on this build against 290 on
-  `corr_route_2`, most of them at scan inputs of the ingest registers; the cause is not traced.
+- The partition's clock tree stage inserted 1,878 hold buffers on `corr_route_3` against 290
+  on `corr_route_2`, most of them at scan inputs of the ingest registers. The port budgets
+  changed between the two builds (inputs may change at 0 ps and outputs must hold 70 ps); the
+  count has not been traced further.
 - The partition is twice its planned size, because the two butterflies' multipliers and the
   16-lane ingest are larger than the plan assumed. Nothing was cut or added to change that.
 - CI took 1,791 s in a copy of the repository at commit `bdcd86b` on this machine, with a
   partition build running beside it, against the 20 minutes it aims at. The partition's
   synthesis and placement (about 20 minutes) are its longest chain.
 - The whole build takes about five hours on this machine: the partition about two, its ECO
-  stage about half an hour more, the top about two with its ECO, and sign-off about one.
+  stage up to an hour more, the top about two with its ECO, and sign-off about one and a half.
 
 ## Tools
 
