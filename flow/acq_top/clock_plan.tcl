@@ -312,26 +312,56 @@ set line_step 20.0
 if {[llength $taps] > 2} {
   set line_step [expr {([arrival [$end_net getFirstOutput]] - [arrival [$root_net getFirstOutput]]) / ([llength $taps] - 2)}]
 }
-for {set round 0} {$round < 2} {incr round} {
-  set moved 0
-  set updated {}
-  foreach entry $feeds {
-    lassign $entry sinks branch best
-    set error [expr {[mean_arrival $sinks] - [mean_arrival $free]}]
-    set other [expr {$best - round($error / $line_step)}]
-    set other [expr {max(0, min([llength $taps] - 1, $other))}]
-    if {$other != $best && abs($error) > $line_step / 2} {
-      set input [[$block findInst $branch] findITerm A]
-      $input disconnect
-      $input connect [lindex $taps $other]
-      set best $other
-      incr moved
+
+proc correct_feeds {feeds taps free line_step} {
+  for {set round 0} {$round < 2} {incr round} {
+    set moved 0
+    set updated {}
+    foreach entry $feeds {
+      lassign $entry sinks branch best
+      set error [expr {[mean_arrival $sinks] - [mean_arrival $free]}]
+      set other [expr {$best - round($error / $line_step)}]
+      set other [expr {max(0, min([llength $taps] - 1, $other))}]
+      if {$other != $best && abs($error) > $line_step / 2} {
+        set input [[$::plan_block findInst $branch] findITerm A]
+        $input disconnect
+        $input connect [lindex $taps $other]
+        set best $other
+        incr moved
+      }
+      lappend updated [list $sinks $branch $best]
     }
-    lappend updated [list $sinks $branch $best]
+    set feeds $updated
+    refresh
+    if {!$moved} break
   }
-  set feeds $updated
+  return $feeds
+}
+set feeds [correct_feeds $feeds $taps $free $line_step]
+
+# The feeds load the line's taps, which made the spine's flops 13 ps later than the
+# partitions' on top_route_5. While they are more than half a step late, the line loses its
+# last buffer and the branches are corrected again.
+while {[llength $taps] > 2 && [mean_arrival $free] - $target > $line_step / 2} {
+  set last [lindex $taps end]
+  set previous [lindex $taps end-1]
+  set buffer [[$last getFirstOutput] getInst]
+  foreach iterm [$last getITerms] {
+    if {![$iterm isInputSignal]} continue
+    $iterm disconnect
+    $iterm connect $previous
+  }
+  puts [format "clock_plan: spine flops at %.1f ps against %.1f ps, %s taken out of the line" \
+    [mean_arrival $free] $target [$buffer getName]]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $last
+  set taps [lrange $taps 0 end-1]
+  set feeds [lmap entry $feeds {
+    lassign $entry sinks branch best
+    list $sinks $branch [expr {min($best, [llength $taps] - 1)}]
+  }]
   refresh
-  if {!$moved} break
+  set feeds [correct_feeds $feeds $taps $free $line_step]
 }
 
 summary "spine flops" $free
