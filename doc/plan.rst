@@ -1163,7 +1163,9 @@ The tree is built in three steps.
   ``runs/corr_route_3.rst``, and a spine balanced to it was clocked that much late. Each clock gate, each SRAM clock
   buffer and each subtree whose flops sit more than 20 ps off the spine's mean is then fed from
   the line tap that brings its sinks to the mean, through a buffer at the tap and one beside it.
-  Gated branches are therefore balanced without chains of delay buffers.
+  Gated branches are therefore balanced without chains of delay buffers. The feeds load the
+  taps, so the line then loses its last buffer while the spine's flops are more than half a
+  line step (about 10 ps) late.
 
 The reference clock's tree is the tree builder's, with one change. The tree builder put the
 PLL's reference pin and the clock mux, at the south end of the west column, on the same nets as
