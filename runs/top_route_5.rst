@@ -75,7 +75,8 @@ because the top's RTL and bench are those of ``acq_top_src4``.
    setup/func/SS    7.266 ps;  hold/func/SS 2.243 ps;  hold/func/FF 6.141 ps
 
 Passed besides: size, structure, placement, crossings, equiv, parasitics, corners, grid, macros,
-exceptions, constrained, sdc, power and rtl. The clock and data slew misses of ``top_route_4``
+exceptions, constrained, sdc, power and rtl; gate-level simulation (24 of 24, 733 s), LVS (7 of
+7, 1,178 s) and routing (6 of 6, 2,853 s) in their own parts. The clock and data slew misses of ``top_route_4``
 are gone, and their pending rows are removed. The ``goals`` error is an artefact of the split:
 the cycle count comes from the bench, which this part did not run.
 

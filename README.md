@@ -79,11 +79,11 @@ frozen at `52a5431`, with one change since: the partitions' unread `st_idle` out
 | Static IR drop, partition | 1 % of the 3 % | passes (its second run, still going, gives the figure; 0.31 % on `corr_route_3`) | partition sign-off, ir | met |
 | Static IR drop, top | 2 % per rail and on `VDD_PLL` | not valid on this build: the partitions counted with no power (VDD 0.67 %, VSS 0.96 %, `VDD_PLL` 0.65 % at 48.1 mW); VDD 1.62 %, VSS 1.59 % at 265.4 mW on `top_route_4` | top sign-off, ir | to rerun |
 | Electrical (slew, capacitance, port buffers) | sign-off's limits | both levels pass | sign-off, electrical | met |
-| Routing | no marker | sign-off's rule check passes on the partition; the partition's router left 46 markers of its own rules after the ECO (see above); top router: none | sign-off, routing | partition met, top running |
-| DRC, LVS | clean | partition DRC and LVS clean; top running | sign-off, drc and lvs | partition met, top running |
+| Routing | no marker | sign-off's rule check passes at both levels; the partition's router left 46 markers of its own rules after the ECO (see above); top router: none | sign-off, routing | met |
+| DRC, LVS | clean | partition DRC and LVS clean; top LVS clean, top DRC running | sign-off, drc and lvs | top DRC running |
 | Coverage | 90 % lines and branches | top 99.2 % and 98.9 % (`acq_top_src4`), partition passes | sign-off, coverage | met |
 | Mutants | 85 % and 70 % | top 28 of 30 and 19 of 20 (`acq_top_src4`), partition passes | sign-off, mutants | met |
-| Gate-level simulation | bench passes | partition 24 of 24; top running | sign-off, gatesim | partition met |
+| Gate-level simulation | bench passes | both levels, 24 of 24 | sign-off, gatesim | met |
 | Scan shift, routed netlists | every chain passes | partition 4 of 4, top 22 of 22 | `scan_shift.py --stage 6_final` | met |
 | Four-state simulation | no unknown control output after reset | both levels pass | `make xstate` | met |
 | Partition port budgets | every port of every instance within its budget | setup at the scan outputs, -79.2 ps in `func` and down to -201.3 ps in `shift`; hold at `u_corr3` `res_tag[5]` -3.4 ps; inputs pass | `make port-budgets` | pending |
