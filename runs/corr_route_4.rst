@@ -83,3 +83,28 @@ that the remaining violations name, global-routed afresh and routed again:
 The ECO stage now ends with that step whenever the router leaves violations (commit
 ``587356a``). It was not run through the stage in this session, so the partition of this run
 keeps its 46 violations.
+
+Sign-off
+--------
+
+``signoff run signoff/acq_corr.toml -j 4`` (signoff 1.6d, out ``build/signoff/acq_corr``) on
+this partition first failed only on what the ECO had fixed: the pending rows of setup and of
+clock slew, whose items now pass, and the record of the old setup slack. With those rows
+removed, the second run, with ``--record``, ended in
+
+.. code-block:: text
+
+   SIGNOFF PASS acq_corr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   setup/func/SS    0.016776 ns  u_fft/u_butterfly1/w_diff_b[8] to u_fft/u_butterfly1/k2_high[25]
+   hold/func/FF     0.007581 ns  u_ingest/ing_addr1[7] to u_fft/g_set[2].g_bank[1].u_sram/u_macro/addr_in[7]
+   slew/func/TT     26.383 ps (at most 60), u_ingest/ing_addr1[3]$_DFF_P_/CLK; 0 of 4960 pins over
+   drop/VDD         0.31157 % (at most 1);  drop/VSS 0.28371 %
+   routing          0 of 54856 signal nets open, 0 shorts, 0 violations
+   lvs              0 shorts, 0 of 54858 nets open
+   drc              ran 258 rules, nothing outside the stock rules
+   mutants          29 of 30 and 18 of 20;  coverage 99.55 % lines, 99.41 % branches
+
+Sign-off's own routing, DRC and LVS checks find none of the router's 46 remaining markers: no
+short, no open and no spacing violation in the GDS. The markers are the router's reading of
+its own rules around the rerouted nets, and the ECO's new last step clears them in any case.

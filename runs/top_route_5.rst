@@ -83,8 +83,23 @@ the cycle count comes from the bench, which this part did not run.
 The IR figures of this part are not valid. The partition's sign-off was running again at the
 same time and had emptied its folder, so the top's power check counted each partition with no
 power (48.1 mW in all, against 265.4 mW on ``top_route_4``, where each partition counted with
-the 54.3 mW of its own run). VDD read 0.67 %, VSS 0.96 % and ``VDD_PLL`` 0.65 %. The power and
-IR checks are to be run again once the partition's run has finished.
+the 54.3 mW of its own run). VDD read 0.67 %, VSS 0.96 % and ``VDD_PLL`` 0.65 %. Once the partition's run had
+passed, power, IR and levels ran again (``--only power,ir,levels --record``, out
+``acq_top_ir6``):
+
+.. code-block:: text
+
+   PASS  power        5 of 5 items passed, 221 s
+           note: each acq_corr counts with the 54.34 mW of its own run
+   PASS  ir           3 of 3 items passed, 968 s
+   PASS  levels       1 of 1 items passed, 0 s
+   drop/VDD         1.615 % (at most 2), 11.3 mV at u_corr3
+   drop/VSS         1.589 % (at most 2), 11.1 mV at u_corr2
+   drop/VDD_PLL     0.64857 % (at most 2)
+   acq_corr         build/signoff/acq_corr/report.json says PASS
+
+The layout part's own record of 48.1 mW was not kept in ``runs/signoff.csv``; its slack, cell
+area and wire length figures were copied there from that part's report and the routing part's.
 
 Own checks (``make -k ownchecks``, ``make port-budgets``, the scan shift through the routed
 netlists and the four-state simulation):
