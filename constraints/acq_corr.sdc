@@ -45,3 +45,7 @@ set_input_delay {*}$outside -min 0 $data_inputs
 # skew limit after our mean arrival.
 set_output_delay {*}$outside -max 376 [all_outputs]
 set_output_delay {*}$outside -min -70 [all_outputs]
+
+# Scan outputs are not registered at the top. They cross the die to its scan_out pins, which
+# carry the top's own budget, so the top takes 60 % of the period there.
+set_output_delay {*}$outside -max 565 [get_ports scan_out*]

@@ -33,10 +33,11 @@ if {![info exists ::env(ACQ_WRITING_VIEWS)]} {
 }
 set_load 5 [all_outputs]
 
-# Scan inputs come from the top's pins across the die, so inputs get 40 % of the shift
-# period and outputs 20 %. Outputs hold for 70 ps as in functional mode.
+# Scan ports run to and from the top's pins across the die, and the scan outputs meet the
+# pins' own 20 % budget there, so the partition keeps 40 % of the shift period at both ends.
+# Outputs hold for 70 ps as in functional mode.
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 2000 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
-set_output_delay {*}$outside -max 1000 [all_outputs]
+set_output_delay {*}$outside -max 3000 [all_outputs]
 set_output_delay {*}$outside -min -70 [all_outputs]

@@ -166,18 +166,19 @@ The top and the partition were built separately against a budget at every partit
 The partition's SDC holds it as port delays counted from the mean clock arrival at the
 partition's own registers, and the top must meet it at all four instances.
 
-=========  ====================  =====================
+=========  ====================  =============================================
 Mode       Input (min, max)      Output (min, max)
-=========  ====================  =====================
-func       0, 565 ps             -70, 376 ps
-shift      0, 2,000 ps           -70, 1,000 ps
-=========  ====================  =====================
+=========  ====================  =============================================
+func       0, 565 ps             -70, 376 ps, scan outputs -70, 565 ps
+shift      0, 2,000 ps           -70, 3,000 ps
+=========  ====================  =============================================
 
 So a broadcast, command or scan input must arrive at a partition pin no later than 565 ps after
 the clock edge reaches the partition's registers, and no earlier than that edge. ``rst_n`` and
 ``test_mode`` must arrive within 376 ps in ``func``. An output
-changes no earlier than 70 ps after the edge, and the top has the 537 ps after the output's
-376 ps to carry and capture it. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs see 5 fF.
+changes no earlier than 70 ps after the edge and is valid 537 ps after it, which leaves the
+top 376 ps to carry and capture it. A scan output is valid after 348 ps, because the top
+carries it on across the die to its own ``scan_out`` pin, whose budget is 188 ps. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs see 5 fF.
 
 ``make port-budgets`` runs ``scripts/port_budgets.tcl`` in sta, once for each mode at SS and
 FF. Each run first times the partition alone from its netlist and SPEF, as its views are

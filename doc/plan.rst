@@ -1210,22 +1210,31 @@ the top register's clock-to-output (about 60 ps at SS), up to 300 ps of buffered
 scheduler to the far partition, and half of the 100 ps skew, so about 410 ps. We give it 60 %
 of the period, 565 ps, which leaves the partition 941 - 28 - 565 = 348 ps from the pin to its
 first register. The scan inputs come the same way from the top's ``scan_in`` pins on the south
-edge, and share that budget. Outputs are registered inside and keep 40 %, 376 ps, which leaves
-the top 537 ps to its result and status registers. For hold, the top's registers launch no
+edge, and share that budget. Result and status outputs are registered inside, and the top's
+result and status registers take 40 % of the period outside, 376 ps, which leaves the
+partition 537 ps from its registers to the pin. Scan outputs are different, because the top
+registers them nowhere. Each runs across the die to one of the top's ``scan_out`` pins, whose
+own budget is 20 % of the period (188 ps), so the wire of up to 300 ps and that budget need
+about 490 ps outside. They get 60 %, 565 ps, and the partition keeps 348 ps for its last scan
+flop and the port buffer. Given 376 ps, as every output had at first, ``scan_out[0]`` of
+``u_corr0`` missed by 54 ps at the top (``runs/top_route_4.rst``). For hold, the top's registers launch no
 earlier than the partition's mean arrival and change about 30 ps later at FF, so inputs may
 change at 0 ps. The top's capture registers may be clocked up to the 100 ps skew limit after the
 partition's mean, less about 30 ps for the port buffer and wire at FF, so outputs must hold for
 70 ps.
 
-In ``shift`` the same split holds at 5 ns, with 40 % for inputs, because a scan input crosses
-the die from the top's pin, and 20 % for outputs.
+In ``shift`` the scan ports are the only ones timed, and they cross the die at both ends. The
+partition keeps 40 % of the 5 ns at each end, so inputs get 2,000 ps outside and outputs
+3,000 ps, which covers the top pins' own 1,000 ps and the wire. With 1,000 ps for outputs, the
+top's own budget alone filled the partition's, and all four ``scan_out[0]`` missed by 113 to
+234 ps.
 
-=========  ==================  ==================
+=========  ==================  ===============================================
 Mode       Input (min, max)    Output (min, max)
-=========  ==================  ==================
-``func``   0, 565 ps (60 %)    -70, 376 ps (40 %)
-``shift``  0, 2,000 ps (40 %)  -70, 1,000 ps (20 %)
-=========  ==================  ==================
+=========  ==================  ===============================================
+``func``   0, 565 ps (60 %)    -70, 376 ps (40 %), scan outputs 565 ps (60 %)
+``shift``  0, 2,000 ps (40 %)  -70, 3,000 ps (60 %)
+=========  ==================  ===============================================
 
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output sees 5 fF.
 

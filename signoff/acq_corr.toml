@@ -43,11 +43,19 @@ input_ns = [0.0, 0.565]
 against = "mean"
 driver = "BUFx4_ASAP7_75t_R"
 
+# scan outputs, which cross the die to the top's own scan_out pins
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [-0.070, 0.565]
+against = "mean"
+load_ff = 5.0
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
-output_ns = [-0.070, 1.0]
+output_ns = [-0.070, 3.0]
 against = "mean"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
