@@ -284,22 +284,25 @@ Open items
 ----------
 
 The design is not signed off. In plain words, the rows of ``signoff/pending`` say this. The
-figures are from the routed partition of ``runs/corr_route_3.rst`` and the routed top of
-``runs/top_route_4.rst``, which was built on the routed partition's views and closed by an
-ECO stage on its routed database. The partition of that build had no ECO stage.
+figures are from the partition of ``runs/corr_route_4.rst``, which has SIGNOFF PASS after its
+ECO stage, and the top of ``runs/top_route_5.rst``, which was built on that partition's views
+and closed by an ECO stage on its routed database.
 
-* The partition misses setup by 10.0 ps on one transform path, and one of its registers sees a
-  92.3 ps clock edge against 60 ps. Its own sign-off fails on these, so the top's check of its
-  levels is open too.
-* At the top, 12 clock pins of ``ref_clk`` see 63.4 ps against 60 ps, and one data pin
-  325.6 ps against 320 ps.
-* Flat timing of both levels misses on the partition's setup path and by 1.7 ps of hold at
-  ``scan_in[18]``, and the skew across both levels is 107.7 ps at SS against 100 ps.
-* The partition port budgets miss at ``scan_out[0]`` and on the 70 ps hold of the result and
-  status outputs (above).
+* Flat timing of both levels misses hold at ``scan_in[18]`` by 15.5 ps at SS in ``func`` and
+  6.8 ps in ``shift``. In the flat design that port's input delay counts from the mean arrival
+  over all registers, which the partitions' registers set 20 ps before the top's own, and the
+  top's own timing, which counts from the top's registers, passes it.
+* The partition port budgets miss setup at the scan outputs and by 3.4 ps on the 70 ps hold
+  of one result output. The scan outputs had the registered outputs' share, although the top
+  carries them on to its own pins. The split above is the corrected one, and both levels must
+  be rebuilt on it.
+* The top's sign-off ran in parts, and its DRC on this build had not finished when these notes
+  were written.
 
-Top timing in ``func`` and ``shift`` at SS and FF through the partition views, the top's port
-buffers and capacitance, static drop on every rail, insertion delay (545.4 ps at SS), partition
-utilization (53.6 %), the top's channels (11.21 um), the routing rules and LVS of both levels
-and the scan chains through both routed netlists meet their targets. The partition's ``st_idle`` output, which
+Top timing in ``func`` and ``shift`` at SS and FF through the partition views, clock slew and
+port skew, slew, capacitance and port buffers, static drop on every rail (VDD 1.62 %, VSS
+1.59 % and ``VDD_PLL`` 0.65 % at the top, 0.31 % in the partition), insertion delay (554.4 ps
+at SS) and skew across both levels (78.8 ps at SS), partition utilization (53.6 %), the top's
+channels (11.21 um), routing, LVS and gate-level simulation of both levels and the scan chains
+through both routed netlists meet their targets. The partition's ``st_idle`` output, which
 nothing at the top read, has been removed.
