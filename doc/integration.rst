@@ -296,8 +296,8 @@ and closed by an ECO stage on its routed database.
   of one result output. The scan outputs had the registered outputs' share, although the top
   carries them on to its own pins. The split above is the corrected one, and both levels must
   be rebuilt on it.
-* The top's sign-off ran in parts, and its DRC on this build had not finished when these notes
-  were written.
+* The top's sign-off ran in parts. Every part passes, DRC and LVS included, but only a whole
+  run gives the verdict.
 
 Top timing in ``func`` and ``shift`` at SS and FF through the partition views, clock slew and
 port skew, slew, capacitance and port buffers, static drop on every rail (VDD 1.62 %, VSS

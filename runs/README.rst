@@ -358,3 +358,19 @@ level (``make pictures``).
      - 0
      - 0 router markers
      - 2,549 um2 of standard cells at the top (sign-off)
+   * - ``signoff_5``, ``acq_corr``
+     - sign-off of ``corr_route_4``, one whole run
+     - +16.8 ps
+     - 0 ps
+     - +7.6 ps (FF)
+     - 0
+     - SIGNOFF PASS: routing, DRC and LVS clean
+     - 7,094 um2 of cells
+   * - ``signoff_5``, ``acq_top``
+     - sign-off of ``top_route_5`` in five parts
+     - +7.3 ps
+     - 0 ps
+     - +2.2 ps (SS), +6.1 ps (FF)
+     - 0
+     - routing, DRC and LVS clean; every part passes
+     - 2,549 um2 of cells at the top

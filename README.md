@@ -24,9 +24,9 @@ and the spine's own tree. `runs/acq_top_final.png` shows the routed top and
 ## Status
 
 The design is **not signed off**. The partition has SIGNOFF PASS from `signoff` (one whole run,
-28 checks passed). The top does not have it yet: every check that was run on its final layout
-passes, but its run was split into parts, its DRC was still running when this landed, and the
-project's own flat timing and port budget checks still fail.
+28 checks passed). The top does not have it: every check that was run on its final layout
+passes, DRC included, but its run was split into parts and so gives no verdict of its own, and
+the project's own flat timing and port budget checks still fail.
 
 The partition's ECO stage fixed the two misses of `corr_route_3` (setup -10.0 ps and one clock
 pin at 92.3 ps), and setup is now +16.8 ps at SS. The stage took four starts on this build,
@@ -77,7 +77,7 @@ partitions' unread `st_idle` output was removed (commit `29f6697`).
 | Static IR drop, top | 2 % per rail and on `VDD_PLL` | VDD 1.62 %, VSS 1.59 %, `VDD_PLL` 0.65 % at 265.4 mW (`acq_top_ir6`); with the partition's 0.31 %, at most 1.93 % per core rail against 3 % | top sign-off, ir | met |
 | Electrical (slew, capacitance, port buffers) | sign-off's limits | both levels pass | sign-off, electrical | met |
 | Routing | no marker | sign-off's rule check passes at both levels; the partition's router left 46 markers of its own rules after the ECO (see above); top router: none | sign-off, routing | met |
-| DRC, LVS | clean | partition DRC and LVS clean; top LVS clean, top DRC running | sign-off, drc and lvs | top DRC running |
+| DRC, LVS | clean | both levels: DRC finds nothing outside the rules that stock blocks break too, LVS clean | sign-off, drc and lvs (`acq_top_drc6`, `acq_top_route6`) | met |
 | Coverage | 90 % lines and branches | top 99.2 % and 98.9 % (`acq_top_src4`), partition 99.6 % and 99.4 % | sign-off, coverage | met |
 | Mutants | 85 % and 70 % | top 28 of 30 and 19 of 20 (`acq_top_src4`), partition 29 of 30 and 18 of 20 | sign-off, mutants | met |
 | Gate-level simulation | bench passes | both levels, 24 of 24 | sign-off, gatesim | met |
@@ -98,8 +98,8 @@ Open, each with its cause in `signoff/pending` and the run records:
   split is corrected in the specification and the partition's SDC in the next commit, which
   needs a rebuild of both levels. One result output misses its 70 ps hold by 3.4 ps (13.6 ps
   on `top_route_4`).
-- The top's DRC on this build was still running when this landed. On `top_route_4` it found
-  nothing outside the rules that stock blocks break too.
+- The top's sign-off ran in parts. Each part passes, but a whole run, which alone gives SIGNOFF
+  PASS, has not been made on this build; its `goals` item needs the bench in the same run.
 - The second mutant draw (`--seed 2`) of the partition stays at 25 of 30 over all modules,
   under the bar, with its survivors explained in the specification. The partition testbench
   catches three more control mutants of that draw.
