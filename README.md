@@ -109,8 +109,8 @@ Open, each with its cause in `signoff/pending` and the run records:
   count has not been traced further.
 - The partition is twice its planned size, because the two butterflies' multipliers and the
   16-lane ingest are larger than the plan assumed. Nothing was cut or added to change that.
-- CI took 1,791 s in a copy of the repository at commit `bdcd86b` on this machine, with a
-  partition build running beside it, against the 20 minutes it aims at. The partition's
+- CI took 1,771 s in a copy of the repository at commit `ca7a33b` on this machine, on its own,
+  against the 20 minutes it aims at. The partition's
   synthesis and placement (about 20 minutes) are its longest chain.
 - The whole build takes about five hours on this machine: the partition about two, its ECO
   stage up to an hour more, the top about two with its ECO, and sign-off about one and a half.
@@ -130,8 +130,8 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run --only lock,design,bench` and the mutants at both levels, the partition's
 flow through placement with its checks, the partition's views, the top's synthesis,
 `signoff run --early` at both levels, the floorplan check and the bump feed point check, side
-by side. It took 1,791 s in a copy of the repository on a busy machine, against the 20 minutes
-it aims at. The partition's synthesis and placement (about 20 minutes) are its longest chain,
+by side. It took 1,771 s in a copy of the repository at commit `ca7a33b`, against the 20
+minutes it aims at. The partition's synthesis and placement (about 20 minutes) are its longest chain,
 so it stays above that goal.
 
 Other targets:
