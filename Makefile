@@ -11,9 +11,11 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 # The flow's own make runs its steps in order only without -j, so it gets -j1 under a
 # parallel make such as the CI's.
 # Each level's flow runs with a fixed thread count, because the placer and the router repeat
-# their results exactly only at the same count. The top's detailed route is the longest step.
-threads_acq_corr = 8
-threads_acq_top = 12
+# their results exactly only at the same count. In `make signoff` the partition is built
+# alone on 14 threads; the top is built beside the partition's sign-off (4 cores), on 11.
+# CI builds the partition beside its other jobs, on 8.
+threads_acq_corr = 14
+threads_acq_top = 11
 orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(CURDIR)/$(BUILD)/$(1) NUM_CORES=$(threads_$(1)) DONT_USE_CELLS='$(DONT_USE)'
 results = $(CURDIR)/$(BUILD)/$(1)/results/asap7/$(1)/base
@@ -201,7 +203,7 @@ runs/%_place.png: $(BUILD)/%/stamps/place.done scripts/layout_picture.py
 levels = acq_corr acq_top
 .PHONY: ci ci-all ci-flow $(levels:%=%-ci-sources) $(levels:%=%-ci-mutants)
 ci:
-	$(MAKE) -j 5 ci-all
+	$(MAKE) -j 5 ci-all threads_acq_corr=8
 ci-all: $(levels:%=%-ci-sources) $(levels:%=%-ci-mutants) ci-flow bump-sources
 
 $(levels:%=%-ci-sources): %-ci-sources:
@@ -215,21 +217,24 @@ ci-flow: acq_corr-check acq_corr-check-floorplan acq_corr-views acq_top-synth
 	signoff run signoff/acq_top.toml --early $(call results,acq_top)/1_2_yosys.v --out $(BUILD)/signoff/ci_early_acq_top
 
 # Every level from its sources to GDS, then sign-off of the partition and the top and the
-# project's own checks. The top is built on the routed partition's views. It takes hours and
-# runs outside CI.
+# project's own checks. The top is built on the routed partition's views while the partition's
+# sign-off runs beside it; the top's sign-off reads the partition's, so it starts after both.
+# It takes hours and runs outside CI.
 .PHONY: signoff
 signoff:
 	$(MAKE) acq_corr-final
 	$(MAKE) VIEW_STAGE=final acq_corr-views
-	$(MAKE) VIEW_STAGE=final acq_top-final
-	status=0; \
-	  signoff run signoff/acq_corr.toml --out $(BUILD)/signoff/acq_corr || status=1; \
-	  signoff run signoff/acq_top.toml --out $(BUILD)/signoff/acq_top || status=1; \
-	  $(MAKE) -k ownchecks || status=1; \
-	  $(MAKE) SCAN_STAGE=6_final scan-shift-corr || status=1; \
-	  $(MAKE) SCAN_STAGE=6_final scan-shift-top || status=1; \
-	  $(MAKE) xstate || status=1; \
-	  $(MAKE) port-budgets || status=1; \
+	status=0; mkdir -p $(BUILD)/logs; \
+	  signoff run signoff/acq_corr.toml -j 4 --out $(BUILD)/signoff/acq_corr > $(BUILD)/logs/signoff_acq_corr.log 2>&1 & corr=$$!; \
+	  $(MAKE) VIEW_STAGE=final acq_top-final || status=1; \
+	  wait $$corr || status=1; cat $(BUILD)/logs/signoff_acq_corr.log; \
+	  { st=0; $(MAKE) -k ownchecks || st=1; \
+	    $(MAKE) SCAN_STAGE=6_final scan-shift-corr || st=1; \
+	    $(MAKE) SCAN_STAGE=6_final scan-shift-top || st=1; \
+	    $(MAKE) xstate || st=1; \
+	    $(MAKE) port-budgets || st=1; exit $$st; } > $(BUILD)/logs/ownchecks.log 2>&1 & own=$$!; \
+	  signoff run signoff/acq_top.toml -j 12 --out $(BUILD)/signoff/acq_top || status=1; \
+	  wait $$own || status=1; cat $(BUILD)/logs/ownchecks.log; \
 	  exit $$status
 
 # the project's own scan shift and four-state checks
