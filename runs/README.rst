@@ -374,3 +374,19 @@ level (``make pictures``).
      - 0
      - routing, DRC and LVS clean; every part passes
      - 2,549 um2 of cells at the top
+   * - ``signoff_6``, ``acq_corr``
+     - ``make signoff`` from a clean checkout at ``6d10f97``; SIGNOFF PASS
+     - +16.8 ps
+     - 0 ps
+     - +7.0 ps (FF)
+     - 0
+     - routing, DRC and LVS clean; the router left 46 markers of its own rules
+     - 7,094 um2
+   * - ``signoff_6``, ``acq_top``
+     - same run; slack and electrical fail, DRC not finished when recorded
+     - -5.5 ps
+     - -8.1 ps
+     - -1.6 ps (FF)
+     - 0
+     - routing and LVS clean
+     - not recorded

@@ -23,40 +23,22 @@ and the spine's own tree. `runs/acq_top_final.png` shows the routed top and
 
 ## Status
 
-The design is **not signed off**. The partition has SIGNOFF PASS from `signoff` (one whole run,
-28 checks passed). The top does not have it: every check that was run on its final layout
-passes, DRC included, but its run was split into parts and so gives no verdict of its own, and
-the project's own flat timing and port budget checks still fail.
+The design is **not signed off**. One `make signoff` from a clean checkout at `6d10f97`
+(`runs/signoff_6.rst`) gave the partition SIGNOFF PASS (28 checks passed, the partition's
+figures below come from that run). The top's sign-off in the same run fails two checks by a
+few picoseconds: setup -5.5 ps at SS in `u_results` and hold -1.6 ps at FF at one SRAM data
+input, both left by its ECO stage, and the slew of two repair buffers (327.9 ps against 320).
+Its DRC had not finished when these figures were recorded. Of the own checks, flat timing
+shows the same two paths, the skew across both levels fails (147.9 ps at SS, 102 broadcast
+registers of the spine arrive about 90 ps early), and the partition port budgets fail hold at
+FF at broadcast and command inputs (worst -22.4 ps). The flat hold miss at `scan_in[18]` and
+the scan output setup misses of the earlier build are gone. Scan shift, the four-state
+simulation, SLVT share, utilization, channels and insertion delay pass.
 
-The partition's ECO stage fixed the two misses of `corr_route_3` (setup -10.0 ps and one clock
-pin at 92.3 ps), and setup is now +16.8 ps at SS. The stage took four starts on this build,
-each of which found a fault of the stage that is now fixed (`runs/corr_route_4.rst`). Its last
-start left 46 markers of the detailed router's own rules around two rerouted clock branch
-nets; sign-off's routing, DRC and LVS checks find nothing there, and the stage's new last step
-cleared them in a trial on that database.
-
-At the top (`runs/top_route_5.rst`), setup and hold pass in both modes at every corner, and the
-clock slew and the data slew that failed on `top_route_4` now pass: the reference-clock
-registers have a buffer of their own, and the ECO times changed nets by their global-route
-estimate. The skew across both levels now passes (78.8 ps at SS), because the spine is
-balanced to the partition's mean register latency. The static drop is 1.62 % on VDD, 1.59 % on
-VSS and 0.65 % on `VDD_PLL`, and `levels` passes on the partition's run. Open: flat hold at one
-scan input and the partitions' scan output budgets. The specification's corrected split of the
-scan output budgets is in the commit after these figures and needs a rebuild of both levels,
-as does the clock plan's finer balance, which was tried at the clock tree stage only.
-
-Figures come from the partition of `runs/corr_route_4.rst` (the routed partition of
-`corr_route_3` through the ECO stage of commit `d54714d`) and the top of `runs/top_route_5.rst`
-(flow files of commit `d54714d`, built on the partition's views after the ECO's third start;
-its sign-off reads the views after the fourth, whose mean latency differs by 0.3 ps). The
-partition's sign-off is one whole run (`build/signoff/acq_corr`, signoff 1.6d). The top's ran
-in parts: layout and timing (`acq_top_layout6`), gate-level simulation (`acq_top_gatesim6`),
-routing and LVS (`acq_top_route6`), power, IR and levels once the partition's run was in place
-(`acq_top_ir6`), and DRC (`acq_top_drc6`). Sources and mutants of the top were not run again,
-because the top's RTL and bench are those of `acq_top_src4`; for the same reason the top's
-`goals` item on the cycle count had no figure in the layout part. A single `make signoff` from a
-clean checkout has not been run. The RTL is frozen at `52a5431`, with one change since: the
-partitions' unread `st_idle` output was removed (commit `29f6697`).
+The rows of the table that name `top_route_5` or `acq_top_*6` come from the earlier top build
+(flow files of commit `d54714d`), on which every part of the top's sign-off passed when it was
+run in parts. The RTL is frozen at `52a5431`, with one change since: the partitions' unread
+`st_idle` output was removed (commit `29f6697`).
 
 | Target | Requirement | Measured | From | Status |
 |---|---|---|---|---|
@@ -64,18 +46,18 @@ partitions' unread `st_idle` output was removed (commit `29f6697`).
 | Cycles across a window change | recorded (review R3) | 7,068 | bench run `workload` | recorded |
 | Partition cells | 26,000 planned | 52,322 | partition sign-off, size | estimate corrected |
 | Top's own cells | 15,000 planned | 15,957 | top sign-off, size | near plan |
-| Partition setup and hold, SS and FF, extracted | at least 0 | setup +16.8 ps (SS), hold +7.6 ps (FF) | partition sign-off, slack | met |
-| Top setup and hold, partitions by their views, `func` and `shift` | at least 0 | setup +7.3 ps (SS), hold +2.2 ps (SS) and +6.1 ps (FF); 36 of 36 items pass | top sign-off, slack (`acq_top_layout6`) | met |
-| Flat timing, both levels | at least 0 | setup +7.3 ps (`func` SS); hold -15.5 ps (`func` SS) and -6.8 ps (`shift` SS) at `scan_in[18]`, +2.6 ps (`func` FF), +7.6 ps (`shift` FF) | `flat_timing.tcl` | pending |
-| Insertion delay | at most 595 ps | 554.4 ps at SS, 395.8 ps at FF | `clock_tree.py` | met |
-| Skew across both levels | at most 100 ps | 78.8 ps at SS, 86.6 ps at FF | `clock_tree.py` | met |
+| Partition setup and hold, SS and FF, extracted | at least 0 | setup +16.8 ps (SS), hold +7.0 ps (FF) | partition sign-off, slack (`signoff_6`) | met |
+| Top setup and hold, partitions by their views, `func` and `shift` | at least 0 | setup -5.5 ps (SS), hold -1.6 ps (FF); 33 of 36 items pass | top sign-off, slack (`signoff_6`) | pending |
+| Flat timing, both levels | at least 0 | setup -5.5 ps (`func` SS), hold -1.6 ps (`func` FF); hold +24.3 ps (`func` SS), +27.2 ps (`shift` SS), +7.0 ps (`shift` FF) | `flat_timing.tcl` (`signoff_6`) | pending |
+| Insertion delay | at most 595 ps | 574.7 ps at SS, 421.7 ps at FF | `clock_tree.py` (`signoff_6`) | met |
+| Skew across both levels | at most 100 ps | 147.9 ps at SS, 140.0 ps at FF (78.8 ps and 86.6 ps on `top_route_5`) | `clock_tree.py` (`signoff_6`) | pending |
 | Clocks (slew, port skew) | sign-off's limits | partition passes; top: clock slew at most 29.0 ps (TT, limit 60), every port skew item passes | sign-off, clocks | met |
 | SLVT share | at most 35 % | 23.18 % | `slvt_share.tcl` on both routed levels | met |
 | Partition utilization | 54 % | 53.6 % | `utilization.tcl` | met |
 | Top outline, channels | 1.25:1, at most 12 um | 1.250:1, widest 11.21 um (PLL to `u_corr2`) | `utilization.tcl`, `check_floorplan.tcl` | met |
 | Static IR drop, partition | 1 % of the 3 % | VDD 0.31 %, VSS 0.28 % | partition sign-off, ir | met |
 | Static IR drop, top | 2 % per rail and on `VDD_PLL` | VDD 1.62 %, VSS 1.59 %, `VDD_PLL` 0.65 % at 265.4 mW (`acq_top_ir6`); with the partition's 0.31 %, at most 1.93 % per core rail against 3 % | top sign-off, ir | met |
-| Electrical (slew, capacitance, port buffers) | sign-off's limits | both levels pass | sign-off, electrical | met |
+| Electrical (slew, capacitance, port buffers) | sign-off's limits | partition passes; top: two repair buffers at 327.9 and 320.9 ps against 320 ps at SS (`signoff_6`) | sign-off, electrical | pending |
 | Routing | no marker | sign-off's rule check passes at both levels; the partition's router left 46 markers of its own rules after the ECO (see above); top router: none | sign-off, routing | met |
 | DRC, LVS | clean | both levels: DRC finds nothing outside the rules that stock blocks break too, LVS clean | sign-off, drc and lvs (`acq_top_drc6`, `acq_top_route6`) | met |
 | Coverage | 90 % lines and branches | top 99.2 % and 98.9 % (`acq_top_src4`), partition 99.6 % and 99.4 % | sign-off, coverage | met |
@@ -83,23 +65,21 @@ partitions' unread `st_idle` output was removed (commit `29f6697`).
 | Gate-level simulation | bench passes | both levels, 24 of 24 | sign-off, gatesim | met |
 | Scan shift, routed netlists | every chain passes | partition 4 of 4, top 22 of 22 | `scan_shift.py --stage 6_final` | met |
 | Four-state simulation | no unknown control output after reset | both levels pass | `make xstate` | met |
-| Partition port budgets | every port of every instance within its budget | setup at the scan outputs, -79.2 ps in `func` and down to -201.3 ps in `shift`; hold at `u_corr3` `res_tag[5]` -3.4 ps; inputs pass | `make port-budgets` | pending |
+| Partition port budgets | every port of every instance within its budget | every setup item passes; hold at FF fails at broadcast and command inputs (worst -22.4 ps, `u_corr2` `bc_data[49]`, `shift`) and at `u_corr3` `scan_in[2]` (-16.0 ps) | `make port-budgets` (`signoff_6`) | pending |
 
 Open, each with its cause in `signoff/pending` and the run records:
 
-- Flat hold at `scan_in[18]`: -15.5 ps at SS in `func`, -6.8 ps in `shift`. The path is the
-  port buffer and 44 ps of wire to the first flop of chain 18. In the flat design the port's
-  input delay counts from the mean arrival over all registers, which the partitions' 19,872
-  registers set 20 ps before the top's own (491 against 512 ps at SS), while sign-off's top
-  timing counts from the top's registers and passes.
-- Partition port budgets. The scan outputs miss setup (-79.2 ps in `func`, down to -201.3 ps
-  in `shift`), because the split gave them the same share as the registered outputs although
-  the top carries them on to its own `scan_out` pins, which have a budget of their own. The
-  split is corrected in the specification and the partition's SDC in the next commit, which
-  needs a rebuild of both levels. One result output misses its 70 ps hold by 3.4 ps (13.6 ps
-  on `top_route_4`).
-- The top's sign-off ran in parts. Each part passes, but a whole run, which alone gives SIGNOFF
-  PASS, has not been made on this build; its `goals` item needs the bench in the same run.
+- The top's slack after its ECO stage: setup -5.5 ps at SS (`u_results/take[0]` to
+  `u_results/shift[1]`, 3 endpoints) and hold -1.6 ps at FF (`u_snapshot/word_shift[254]` to
+  the SRAM's `wd_in[254]`). The stage began at +2.2 ps and -12.9 ps and inserted 158 hold
+  buffers. Flat timing shows the same two paths.
+- Two repair buffers of the top (`place4900`, `place4896`) drive 327.9 and 320.9 ps of slew
+  against 320 ps at SS.
+- Skew across both levels: 147.9 ps at SS. 102 broadcast registers of `u_snapshot` hang on
+  `clock_branch_10` and arrive about 90 ps before the rest; not traced yet.
+- Partition port budgets: hold at FF at broadcast and command inputs (worst -22.4 ps) and at
+  `u_corr3` `scan_in[2]`, since the spine now clocks 6.7 ps before the partitions.
+- The top's DRC in the clean run had not finished when these figures were recorded.
 - The second mutant draw (`--seed 2`) of the partition stays at 25 of 30 over all modules,
   under the bar, with its survivors explained in the specification. The partition testbench
   catches three more control mutants of that draw.
@@ -112,8 +92,9 @@ Open, each with its cause in `signoff/pending` and the run records:
 - CI took 1,771 s in a copy of the repository at commit `ca7a33b` on this machine, on its own,
   against the 20 minutes it aims at. The partition's
   synthesis and placement (about 20 minutes) are its longest chain.
-- The whole build takes about five hours on this machine: the partition about two, its ECO
-  stage up to an hour more, the top about two with its ECO, and sign-off about one and a half.
+- The whole `make signoff` takes about six and a half hours on this machine: the partition
+  about three with its ECO stage (14 threads), the top about two and a quarter beside the
+  partition's sign-off, and the top's sign-off about one and a quarter beside the own checks.
 
 ## Tools
 
