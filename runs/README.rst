@@ -383,10 +383,10 @@ level (``make pictures``).
      - routing, DRC and LVS clean; the router left 46 markers of its own rules
      - 7,094 um2
    * - ``signoff_6``, ``acq_top``
-     - same run; slack and electrical fail, DRC not finished when recorded
+     - same run; SIGNOFF FAIL, 27 passed, slack and electrical fail
      - -5.5 ps
      - -8.1 ps
      - -1.6 ps (FF)
      - 0
-     - routing and LVS clean
-     - not recorded
+     - routing, DRC and LVS clean
+     - 2,557 um2 of cells at the top

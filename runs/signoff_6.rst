@@ -4,7 +4,8 @@ Sign-off 6: one ``make signoff`` from a clean checkout at ``6d10f97``
 A clone of the repository at commit ``6d10f97`` was built with an empty ``build/`` by one
 ``make signoff`` (partition on 14 threads alone, then the top on 11 threads beside the
 partition's sign-off, then the top's sign-off beside the own checks). It started at 03:34 and
-the top's sign-off began about 4 h 40 min later. ``lock`` is not applicable in this run,
+the top's sign-off began about 4 h 40 min later. The whole run ended at 09:20, after 5 h
+47 min, with exit status 1. ``lock`` is not applicable in this run,
 because the clone has no copy of the locked limits beside it.
 
 Partition
@@ -44,10 +45,12 @@ setup -5.5 ps and hold -1.6 ps by the flow's own extraction.
          fail hold/func/FF: -0.001602 ns, u_snapshot/word_shift[254]$_DFF_P_/QN to u_snapshot/g_sram[2].u_sram/u_macro/wd_in[254]
          fail hold/shift/FF: -0.001602 ns, same path
 
-Every other check that had finished when this record was written passed: size, placement,
-structure, design, equiv, parasitics, corners, crossings, clocks (28 of 28), constrained,
-exceptions, sdc, grid, coverage, bench, gatesim, power, macros, mutants, rtl, lvs, ir and
-routing. DRC was still running.
+Every other check passed, DRC included (3,392 s on 12 cores), and IR drop stays where it was
+(VDD 1.61 %, VSS 1.59 %, ``VDD_PLL`` 0.65 % at 265.4 mW).
+
+.. code-block:: text
+
+   SIGNOFF FAIL acq_top (not signed off): 27 passed; failed: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, faults
 
 Own checks
 ----------
@@ -82,5 +85,3 @@ build:
   launch earlier against the partitions' capture. The top's own hold check through the
   partition's views passes at these pins, while the budget asks for the margin that the
   partition's SDC assumes.
-
-Not run or not finished when this record was written: the top's DRC.

@@ -25,10 +25,10 @@ and the spine's own tree. `runs/acq_top_final.png` shows the routed top and
 
 The design is **not signed off**. One `make signoff` from a clean checkout at `6d10f97`
 (`runs/signoff_6.rst`) gave the partition SIGNOFF PASS (28 checks passed, the partition's
-figures below come from that run). The top's sign-off in the same run fails two checks by a
-few picoseconds: setup -5.5 ps at SS in `u_results` and hold -1.6 ps at FF at one SRAM data
+figures below come from that run). The top's sign-off in the same run gives SIGNOFF FAIL, with 27
+checks passed, DRC included, and two failed by a few picoseconds: setup -5.5 ps at SS in `u_results` and hold -1.6 ps at FF at one SRAM data
 input, both left by its ECO stage, and the slew of two repair buffers (327.9 ps against 320).
-Its DRC had not finished when these figures were recorded. Of the own checks, flat timing
+The run took 5 h 47 min. Of the own checks, flat timing
 shows the same two paths, the skew across both levels fails (147.9 ps at SS, 102 broadcast
 registers of the spine arrive about 90 ps early), and the partition port budgets fail hold at
 FF at broadcast and command inputs (worst -22.4 ps). The flat hold miss at `scan_in[18]` and
@@ -79,7 +79,6 @@ Open, each with its cause in `signoff/pending` and the run records:
   `clock_branch_10` and arrive about 90 ps before the rest; not traced yet.
 - Partition port budgets: hold at FF at broadcast and command inputs (worst -22.4 ps) and at
   `u_corr3` `scan_in[2]`, since the spine now clocks 6.7 ps before the partitions.
-- The top's DRC in the clean run had not finished when these figures were recorded.
 - The second mutant draw (`--seed 2`) of the partition stays at 25 of 30 over all modules,
   under the bar, with its survivors explained in the specification. The partition testbench
   catches three more control mutants of that draw.
