@@ -222,7 +222,10 @@ foreach inst [$block getInsts] {
 
 # Subtrees of the tree builder whose flops are off the spine's mean by more than 20 ps are
 # branches too, the largest such subtree on each path. The first pass found leaves behind a
-# long wire at the east end 35 ps late.
+# long wire at the east end 35 ps late. A subtree whose own flops spread over more than 40 ps
+# is not moved whole, because only its mean would be corrected: a quarter of the tree with
+# 251 flops from 484.8 to 597.4 ps left 102 snapshot registers 90 ps early (runs/top_route_6.rst).
+# Its subtrees are judged instead.
 set free [flop_pins $root_net]
 set middle [mean_arrival $free]
 set pending [list $root_net]
@@ -238,7 +241,9 @@ while {[llength $pending]} {
     if {$output eq "NULL"} continue
     set sinks [flop_pins $output]
     if {![llength $sinks]} continue
-    if {abs([mean_arrival $sinks] - $middle) > 20} {
+    set values [lmap pin $sinks { arrival $pin }]
+    set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+    if {abs([mean $values] - $middle) > 20 && $spread <= 40} {
       lappend branches [list $inst A $sinks]
       lappend moved_flops {*}$sinks
     } else {
@@ -340,29 +345,44 @@ proc correct_feeds {feeds taps free line_step} {
 set feeds [correct_feeds $feeds $taps $free $line_step]
 
 # The feeds load the line's taps, which made the spine's flops 13 ps later than the
-# partitions' on top_route_5. While they are more than half a step late, the line loses its
-# last buffer and the branches are corrected again.
-while {[llength $taps] > 2 && [mean_arrival $free] - $target > $line_step / 2} {
-  set last [lindex $taps end]
-  set previous [lindex $taps end-1]
-  set buffer [[$last getFirstOutput] getInst]
-  foreach iterm [$last getITerms] {
+# partitions' on top_route_5. While they are more than half a step late, the spine's tree
+# moves back by one tap, and the later taps stay for the branches that need them. Taking out
+# the line's last buffer instead left two SRAMs and their branches 35 ps early, with no later
+# tap to move to.
+set tree_tap [expr {[llength $taps] - 1}]
+while {$tree_tap > 1 && [mean_arrival $free] - $target > $line_step / 2} {
+  set from [lindex $taps $tree_tap]
+  set to [lindex $taps [expr {$tree_tap - 1}]]
+  foreach iterm [$from getITerms] {
     if {![$iterm isInputSignal]} continue
+    set name [[$iterm getInst] getName]
+    if {[string match clock_line_* $name] || [string match clock_branch_* $name]} continue
     $iterm disconnect
-    $iterm connect $previous
+    $iterm connect $to
   }
-  puts [format "clock_plan: spine flops at %.1f ps against %.1f ps, %s taken out of the line" \
-    [mean_arrival $free] $target [$buffer getName]]
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $last
-  set taps [lrange $taps 0 end-1]
-  set feeds [lmap entry $feeds {
-    lassign $entry sinks branch best
-    list $sinks $branch [expr {min($best, [llength $taps] - 1)}]
-  }]
+  puts [format "clock_plan: spine flops at %.1f ps against %.1f ps, tree moved from %s to %s" \
+    [mean_arrival $free] $target [$from getName] [$to getName]]
+  incr tree_tap -1
   refresh
   set feeds [correct_feeds $feeds $taps $free $line_step]
 }
+
+# line buffers at the end that drive nothing
+while {[llength $taps] > 2} {
+  set last [lindex $taps end]
+  set loads 0
+  foreach iterm [$last getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  if {$loads} break
+  set buffer [[$last getFirstOutput] getInst]
+  puts "clock_plan: [$buffer getName] drives nothing and is taken out"
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $last
+  set taps [lrange $taps 0 end-1]
+}
+refresh
+puts [format "clock_plan: spine tree on tap %d of %d" $tree_tap [expr {[llength $taps] - 1}]]
 
 summary "spine flops" $free
 foreach branch $branches {
