@@ -109,7 +109,7 @@ $(eval $(call stage_rules,acq_top,eco))
 eco_margins = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8 ECO_SLEW_MARGIN=10
 eco_scripts = flow/common/eco.tcl flow/common/eco_report.tcl
 $(eval $(call hash_rule,acq_corr,eco,$(eco_scripts),$(eco_margins)))
-$(eval $(call hash_rule,acq_top,eco,$(eco_scripts),$(eco_margins)))
+$(eval $(call hash_rule,acq_top,eco,$(eco_scripts),$(eco_margins) rounds 2))
 .PHONY: acq_corr-eco acq_top-eco
 acq_corr-eco acq_top-eco: %-eco: $(BUILD)/%/stamps/eco.done
 $(BUILD)/%/stamps/eco.done: $(BUILD)/%/stamps/route.done $(BUILD)/%/stamps/eco.hash
@@ -121,7 +121,25 @@ $(BUILD)/%/stamps/eco.done: $(BUILD)/%/stamps/route.done $(BUILD)/%/stamps/eco.h
 	test -f $(call results,$*)/5_4_eco.done
 	ECO_REPORT_ODB=5_route.odb ECO_REPORT_SPEF=$(call results,$*)/5_4_eco_after.spef ECO_REPORT_LABEL=after \
 	  $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_report.tcl RUN_LOG_NAME_STEM=5_4_eco_after
+	$(if $(filter acq_top,$*),$(eco_second_round))
 	touch $@
+
+# The top's first round met its margins by the global route's estimate, and its routed wires
+# then gave 9.6 ps less hold at an SRAM input, 7.7 ps less setup and two nets over the slew
+# limit (runs/signoff_6.rst). A second round repairs from the first round's extraction. It
+# runs the same script in a folder of its own, whose input is the first round's result.
+eco_round2 = $(call results,acq_top)/eco_round2
+define eco_second_round
+rm -rf $(eco_round2) && mkdir -p $(eco_round2)
+	cp $(call results,acq_top)/5_route.odb $(eco_round2)/5_route_pre_eco.odb
+	cp $(call results,acq_top)/5_route.sdc $(eco_round2)/5_route.sdc
+	$(eco_margins) ECO_SPEF=$(call results,acq_top)/5_4_eco_after.spef \
+	  $(call orfs,acq_top) RESULTS_DIR=$(eco_round2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_round2
+	test -f $(eco_round2)/5_4_eco.done
+	cp $(eco_round2)/5_route.odb $(call results,acq_top)/5_route.odb
+	ECO_REPORT_ODB=5_route.odb ECO_REPORT_SPEF=$(call results,acq_top)/5_4_eco_round2.spef ECO_REPORT_LABEL="second round" \
+	  $(call orfs,acq_top) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_report.tcl RUN_LOG_NAME_STEM=5_4_eco_round2_after
+endef
 
 corr: acq_corr-place
 top: acq_top-place
