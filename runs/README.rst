@@ -390,3 +390,11 @@ level (``make pictures``).
      - 0
      - routing, DRC and LVS clean
      - 2,557 um2 of cells at the top
+   * - ``top_route_6``, ``acq_top``
+     - top from synthesis on the rebuilt partition; clock plan splits spread subtrees, second ECO round; sign-off items all pass, verdict FAIL on two stale pending rows
+     - +30.8 ps
+     - 0 ps
+     - +5.4 ps (FF)
+     - 0
+     - routing, DRC and LVS clean
+     - 2,571 um2 of cells at the top

@@ -23,22 +23,21 @@ and the spine's own tree. `runs/acq_top_final.png` shows the routed top and
 
 ## Status
 
-The design is **not signed off**. One `make signoff` from a clean checkout at `6d10f97`
-(`runs/signoff_6.rst`) gave the partition SIGNOFF PASS (28 checks passed, the partition's
-figures below come from that run). The top's sign-off in the same run gives SIGNOFF FAIL, with 27
-checks passed, DRC included, and two failed by a few picoseconds: setup -5.5 ps at SS in `u_results` and hold -1.6 ps at FF at one SRAM data
-input, both left by its ECO stage, and the slew of two repair buffers (327.9 ps against 320).
-The run took 5 h 47 min. Of the own checks, flat timing
-shows the same two paths, the skew across both levels fails (147.9 ps at SS, 102 broadcast
-registers of the spine arrive about 90 ps early), and the partition port budgets fail hold at
-FF at broadcast and command inputs (worst -22.4 ps). The flat hold miss at `scan_in[18]` and
-the scan output setup misses of the earlier build are gone. Scan shift, the four-state
-simulation, SLVT share, utilization, channels and insertion delay pass.
+The design is **not signed off**. The latest build (`runs/top_route_6.rst`, commit `0d97d19`,
+built step by step on a rebuilt partition, not one `make signoff` from a clean checkout)
+passes every item of the top's sign-off, DRC included, with setup +30.8 ps at SS and hold
++5.4 ps at FF. Its verdict was SIGNOFF FAIL only because two pending rows named misses that are
+gone; the rows are removed, and the rerun without them had not ended when this was written.
+The partition, rebuilt in the same session, gives SIGNOFF PASS (29 checks). Flat timing of both
+levels passes in both modes at both corners, and scan shift, the four-state simulation, SLVT
+share, utilization, channels and insertion delay pass. Two own checks still fail: the skew
+across both levels (122.0 ps at SS against 100 ps), because the spine is clocked about 50 ps
+before the partitions, and the partition port budgets' hold at FF (worst -6.9 ps).
 
-The rows of the table that name `top_route_5` or `acq_top_*6` come from the earlier top build
-(flow files of commit `d54714d`), on which every part of the top's sign-off passed when it was
-run in parts. The RTL is frozen at `52a5431`, with one change since: the partitions' unread
-`st_idle` output was removed (commit `29f6697`).
+The last clean `make signoff` is at `6d10f97` (`runs/signoff_6.rst`): partition SIGNOFF PASS,
+top SIGNOFF FAIL on slack and electrical. Figures below name their run. The RTL is frozen at
+`52a5431`, with one change since: the partitions' unread `st_idle` output was removed (commit
+`29f6697`).
 
 | Target | Requirement | Measured | From | Status |
 |---|---|---|---|---|
@@ -47,17 +46,17 @@ run in parts. The RTL is frozen at `52a5431`, with one change since: the partiti
 | Partition cells | 26,000 planned | 52,322 | partition sign-off, size | estimate corrected |
 | Top's own cells | 15,000 planned | 15,957 | top sign-off, size | near plan |
 | Partition setup and hold, SS and FF, extracted | at least 0 | setup +16.8 ps (SS), hold +7.0 ps (FF) | partition sign-off, slack (`signoff_6`) | met |
-| Top setup and hold, partitions by their views, `func` and `shift` | at least 0 | setup -5.5 ps (SS), hold -1.6 ps (FF); 33 of 36 items pass | top sign-off, slack (`signoff_6`) | pending |
-| Flat timing, both levels | at least 0 | setup -5.5 ps (`func` SS), hold -1.6 ps (`func` FF); hold +24.3 ps (`func` SS), +27.2 ps (`shift` SS), +7.0 ps (`shift` FF) | `flat_timing.tcl` (`signoff_6`) | pending |
-| Insertion delay | at most 595 ps | 574.7 ps at SS, 421.7 ps at FF | `clock_tree.py` (`signoff_6`) | met |
-| Skew across both levels | at most 100 ps | 147.9 ps at SS, 140.0 ps at FF (78.8 ps and 86.6 ps on `top_route_5`) | `clock_tree.py` (`signoff_6`) | pending |
+| Top setup and hold, partitions by their views, `func` and `shift` | at least 0 | setup +30.8 ps (SS), hold +5.4 ps (FF); every item passes | top sign-off, slack (`top_route_6`) | met |
+| Flat timing, both levels | at least 0 | setup +16.8 ps (`func` SS), hold +5.4 ps (`func` FF), +24.3 ps (`func` SS), +27.2 ps (`shift` SS), +7.0 ps (`shift` FF) | `flat_timing.tcl` (`top_route_6`) | met |
+| Insertion delay | at most 595 ps | 568.1 ps at SS, 416.6 ps at FF | `clock_tree.py` (`top_route_6`) | met |
+| Skew across both levels | at most 100 ps | 122.0 ps at SS, 134.9 ps at FF (147.9 ps on `signoff_6`, 78.8 ps on `top_route_5`) | `clock_tree.py` (`top_route_6`) | pending |
 | Clocks (slew, port skew) | sign-off's limits | partition passes; top: clock slew at most 29.0 ps (TT, limit 60), every port skew item passes | sign-off, clocks | met |
 | SLVT share | at most 35 % | 23.18 % | `slvt_share.tcl` on both routed levels | met |
 | Partition utilization | 54 % | 53.6 % | `utilization.tcl` | met |
 | Top outline, channels | 1.25:1, at most 12 um | 1.250:1, widest 11.21 um (PLL to `u_corr2`) | `utilization.tcl`, `check_floorplan.tcl` | met |
 | Static IR drop, partition | 1 % of the 3 % | VDD 0.31 %, VSS 0.28 % | partition sign-off, ir | met |
 | Static IR drop, top | 2 % per rail and on `VDD_PLL` | VDD 1.62 %, VSS 1.59 %, `VDD_PLL` 0.65 % at 265.4 mW (`acq_top_ir6`); with the partition's 0.31 %, at most 1.93 % per core rail against 3 % | top sign-off, ir | met |
-| Electrical (slew, capacitance, port buffers) | sign-off's limits | partition passes; top: two repair buffers at 327.9 and 320.9 ps against 320 ps at SS (`signoff_6`) | sign-off, electrical | pending |
+| Electrical (slew, capacitance, port buffers) | sign-off's limits | both levels pass (`top_route_6`) | sign-off, electrical | met |
 | Routing | no marker | sign-off's rule check passes at both levels; the partition's router left 46 markers of its own rules after the ECO (see above); top router: none | sign-off, routing | met |
 | DRC, LVS | clean | both levels: DRC finds nothing outside the rules that stock blocks break too, LVS clean | sign-off, drc and lvs (`acq_top_drc6`, `acq_top_route6`) | met |
 | Coverage | 90 % lines and branches | top 99.2 % and 98.9 % (`acq_top_src4`), partition 99.6 % and 99.4 % | sign-off, coverage | met |
@@ -65,20 +64,17 @@ run in parts. The RTL is frozen at `52a5431`, with one change since: the partiti
 | Gate-level simulation | bench passes | both levels, 24 of 24 | sign-off, gatesim | met |
 | Scan shift, routed netlists | every chain passes | partition 4 of 4, top 22 of 22 | `scan_shift.py --stage 6_final` | met |
 | Four-state simulation | no unknown control output after reset | both levels pass | `make xstate` | met |
-| Partition port budgets | every port of every instance within its budget | every setup item passes; hold at FF fails at broadcast and command inputs (worst -22.4 ps, `u_corr2` `bc_data[49]`, `shift`) and at `u_corr3` `scan_in[2]` (-16.0 ps) | `make port-budgets` (`signoff_6`) | pending |
+| Partition port budgets | every port of every instance within its budget | every setup item passes; hold at FF fails at five ports (worst -6.9 ps, `u_corr3` `scan_in[2]`, `shift`) | `make port-budgets` (`top_route_6`) | pending |
 
 Open, each with its cause in `signoff/pending` and the run records:
 
-- The top's slack after its ECO stage: setup -5.5 ps at SS (`u_results/take[0]` to
-  `u_results/shift[1]`, 3 endpoints) and hold -1.6 ps at FF (`u_snapshot/word_shift[254]` to
-  the SRAM's `wd_in[254]`). The stage began at +2.2 ps and -12.9 ps and inserted 158 hold
-  buffers. Flat timing shows the same two paths.
-- Two repair buffers of the top (`place4900`, `place4896`) drive 327.9 and 320.9 ps of slew
-  against 320 ps at SS.
-- Skew across both levels: 147.9 ps at SS. 102 broadcast registers of `u_snapshot` hang on
-  `clock_branch_10` and arrive about 90 ps before the rest; not traced yet.
-- Partition port budgets: hold at FF at broadcast and command inputs (worst -22.4 ps) and at
-  `u_corr3` `scan_in[2]`, since the spine now clocks 6.7 ps before the partitions.
+- The top's SIGNOFF PASS line: every item passes on `top_route_6`, and the run without the two
+  stale pending rows had not ended at this commit. No clean `make signoff` has been run on
+  commit `0d97d19` or later.
+- Skew across both levels: 122.0 ps at SS. The clock plan balances the spine against the
+  partitions on the placement estimate, which overstated the spine's routed delay by 65 ps and
+  the legs' by 24 ps. Balancing on parasitics closer to the routed ones is the next attempt.
+- Partition port budgets: hold at FF at five ports (worst -6.9 ps), from the same offset.
 - The second mutant draw (`--seed 2`) of the partition stays at 25 of 30 over all modules,
   under the bar, with its survivors explained in the specification. The partition testbench
   catches three more control mutants of that draw.
@@ -91,9 +87,8 @@ Open, each with its cause in `signoff/pending` and the run records:
 - CI took 1,771 s in a copy of the repository at commit `ca7a33b` on this machine, on its own,
   against the 20 minutes it aims at. The partition's
   synthesis and placement (about 20 minutes) are its longest chain.
-- The whole `make signoff` takes about six and a half hours on this machine: the partition
-  about three with its ECO stage (14 threads), the top about two and a quarter beside the
-  partition's sign-off, and the top's sign-off about one and a quarter beside the own checks.
+- The whole `make signoff` took 5 h 47 min on the earlier machine. On the present one the
+  partition took 56 minutes to its final views and the top 43 minutes from synthesis.
 
 ## Tools
 
