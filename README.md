@@ -13,7 +13,7 @@ are in `doc/design_review.rst`.
 
 ![Placed top level with its clock tree](runs/acq_top_clock.png)
 
-The routed top (`top_route_5`): the four partitions above and below the spine, the three
+The routed top (`top_route_6`): the four partitions above and below the spine, the three
 snapshot SRAMs and the result table in the spine, the PLL with its keep-out in the lower-left
 corner. In red, the clock tree is drawn as straight lines from each clock driver to the buffers
 and gates it drives: the trunk from the bypass mux up the west column to the spine centre, the
