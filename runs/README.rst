@@ -391,7 +391,7 @@ level (``make pictures``).
      - routing, DRC and LVS clean
      - 2,557 um2 of cells at the top
    * - ``top_route_6``, ``acq_top``
-     - top from synthesis on the rebuilt partition; clock plan splits spread subtrees, second ECO round; sign-off items all pass, verdict FAIL on two stale pending rows
+     - top from synthesis on the rebuilt partition; clock plan splits spread subtrees, second ECO round; SIGNOFF PASS (second run, after two stale pending rows were removed)
      - +30.8 ps
      - 0 ps
      - +5.4 ps (FF)

@@ -130,8 +130,19 @@ The first sign-off run ended with DRC passing (1,953 s) and this verdict:
    figures: ... setup_slack_ns=0.030799 hold_slack_ns=0.00537 ... power_mw=265.76
 
 So every item of the top's sign-off passes on this build (setup +30.8 ps at SS, hold +5.4 ps
-at FF), and the verdict fails only on the two stale rows. The second run without them had not
-finished when this record was written, so the top has no SIGNOFF PASS line yet.
+at FF), and the verdict fails only on the two stale rows. The second run, without them
+(``-j 8``, out ``build/signoff/acq_top_2``), gave the top's first SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 72 s
+   PASS  slack        36 of 36 items passed, 73 s
+   PASS  drc          3 of 3 items passed, 2882 s
+   SIGNOFF PASS acq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+This is sign-off of a build made step by step (the partition from a clean ``build/``, the top
+from synthesis and again from its clock tree stage), not of one ``make signoff`` from a clean
+checkout. The design is still not signed off, since the own skew and port budget checks fail.
 
 A third attempt at the skew was prepared (the plan balancing the spine 41 ps later, the offset
 measured above) but not run: its build was set up in a copy of the repository whose hashed

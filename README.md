@@ -25,14 +25,12 @@ and the spine's own tree. `runs/acq_top_final.png` shows the routed top and
 
 The design is **not signed off**. The latest build (`runs/top_route_6.rst`, commit `0d97d19`,
 built step by step on a rebuilt partition, not one `make signoff` from a clean checkout)
-passes every item of the top's sign-off, DRC included, with setup +30.8 ps at SS and hold
-+5.4 ps at FF. Its verdict was SIGNOFF FAIL only because two pending rows named misses that are
-gone; the rows are removed, and the rerun without them had not ended when this was written.
-The partition, rebuilt in the same session, gives SIGNOFF PASS (29 checks). Flat timing of both
-levels passes in both modes at both corners, and scan shift, the four-state simulation, SLVT
-share, utilization, channels and insertion delay pass. Two own checks still fail: the skew
-across both levels (122.0 ps at SS against 100 ps), because the spine is clocked about 50 ps
-before the partitions, and the partition port budgets' hold at FF (worst -6.9 ps).
+gives **SIGNOFF PASS at both levels**: the partition with 29 checks, the top with 30, DRC
+included, setup +30.8 ps at SS and hold +5.4 ps at FF. Flat timing of both levels passes in
+both modes at both corners, and scan shift, the four-state simulation, SLVT share,
+utilization, channels and insertion delay pass. Two own checks still fail: the skew across
+both levels (122.0 ps at SS against 100 ps), because the spine is clocked about 50 ps before
+the partitions, and the partition port budgets' hold at FF (worst -6.9 ps).
 
 The last clean `make signoff` is at `6d10f97` (`runs/signoff_6.rst`): partition SIGNOFF PASS,
 top SIGNOFF FAIL on slack and electrical. Figures below name their run. The RTL is frozen at
@@ -68,9 +66,8 @@ top SIGNOFF FAIL on slack and electrical. Figures below name their run. The RTL 
 
 Open, each with its cause in `signoff/pending` and the run records:
 
-- The top's SIGNOFF PASS line: every item passes on `top_route_6`, and the run without the two
-  stale pending rows had not ended at this commit. No clean `make signoff` has been run on
-  commit `0d97d19` or later.
+- One clean `make signoff` at commit `0d97d19` or later: not run yet, so release 1.0 is not
+  made. The SIGNOFF PASS lines above come from a build made step by step.
 - Skew across both levels: 122.0 ps at SS. The clock plan balances the spine against the
   partitions on the placement estimate, which overstated the spine's routed delay by 65 ps and
   the legs' by 24 ps. Balancing on parasitics closer to the routed ones is the next attempt.
