@@ -263,7 +263,18 @@ foreach branch $branches {
 # are clocked with the partitions' flops.
 puts [format "clock_plan: root buffer input %.1f ps, output %.1f ps" [arrival [$root findITerm A]] [arrival [$root findITerm Y]]]
 set pin_arrival [mean_arrival $pins]
-set target [expr {$pin_arrival + $partition_latency}]
+
+# The placement estimate makes the spine's many short tree wires slower than they route, more
+# than the legs' few long ones: on runs/top_route_6.rst the routed spine came out 65 ps and the
+# legs 24 ps faster than estimated, so a spine balanced here was clocked 41 ps early. From SS
+# to FF the spine's buffers also speed up more than the partitions' wire-heavy paths (the
+# earliest top pin went from 446.1 to 281.7 ps, the latest partition pin from 568.1 to
+# 416.6 ps), so a spine level with the partitions at SS is early at FF. We aim it about 21 ps
+# after the partitions' mean at SS, the middle of the offsets at which those spreads keep the
+# skew under 100 ps at both corners. The port budgets assume that the top launches no earlier
+# than the partitions' mean, and this keeps to it.
+set routed_bias 62.0
+set target [expr {$pin_arrival + $partition_latency + $routed_bias}]
 set moved {}
 foreach pin $moved_flops { dict set moved $pin 1 }
 set free {}
