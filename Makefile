@@ -255,6 +255,19 @@ signoff:
 	  wait $$own || status=1; cat $(BUILD)/logs/ownchecks.log; \
 	  exit $$status
 
+# Sign-off's main figures of both levels, which its record check compares with the next run
+signoff_figures = bench_hypothesis_cycles bench_window_change_cycles cell_area_um2 core_area_um2 die_area_um2 \
+  excepted_endpoints exceptions hold_slack_ns max_delays_ns period_ns power_mw setup_slack_ns synth_cells \
+  timed_endpoints wire_length_um
+.PHONY: signoff-figures
+signoff-figures:
+	python3 -c 'import csv, json, sys; keys = sys.argv[1:]; \
+	  rows = [(level, key, figures[key]) for level in ("acq_corr", "acq_top") \
+	    for figures in [json.load(open(f"$(BUILD)/signoff/{level}/report.json"))["figures"]] for key in keys if key in figures]; \
+	  writer = csv.writer(sys.stdout, lineterminator="\n"); writer.writerow(("name", "figure", "value")); writer.writerows(rows)' \
+	  $(signoff_figures) > runs/signoff.csv.new
+	mv runs/signoff.csv.new runs/signoff.csv
+
 # the project's own scan shift and four-state checks
 include flow/common/checks.mk
 

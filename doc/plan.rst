@@ -1134,6 +1134,7 @@ Legs to the four partition clock pins              110 ps           108 ps
 Partition tree, clock pin to its flops and SRAMs   200 ps           166 to 323 ps
 Spine: root buffer, delay line and its tree        the partitions'  512 to 582 ps in all
                                                    flops' mean
+                                                   and 20 ps
 Any sink, from the PLL pin                         595 ps
 =================================================  ===============  =========================
 
@@ -1159,7 +1160,12 @@ The tree is built in three steps.
   at its root until its free flops are clocked with the partitions' flops, at the clock pin
   arrival plus the mean latency of the partition's registers. The slow view's session writes
   that mean beside the view (``acq_corr_slow.latency``), because the view itself gives only
-  the shortest and longest tree paths. Their midpoint lay 18 ps above the mean on the build of
+  the shortest and longest tree paths. The target lies 62 ps after that point. The placement
+  estimate makes the spine's many short tree wires slower than they route, more than the legs'
+  few long ones, and on ``runs/top_route_6.rst`` the routed spine came out 41 ps early against
+  the partitions. Its buffers also speed up more from SS to FF than the partitions' wire-heavy
+  paths, so the spine stands about 20 ps after the partitions at SS, where the skew holds at
+  both corners (``runs/signoff_7.rst``). Their midpoint lay 18 ps above the mean on the build of
   ``runs/corr_route_3.rst``, and a spine balanced to it was clocked that much late. Each clock gate, each SRAM clock
   buffer and each subtree whose flops sit more than 20 ps off the spine's mean is then fed from
   the line tap that brings its sinks to the mean, through a buffer at the tap and one beside it.

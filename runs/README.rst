@@ -398,3 +398,19 @@ level (``make pictures``).
      - 0
      - routing, DRC and LVS clean
      - 2,571 um2 of cells at the top
+   * - ``signoff_7``, ``acq_corr``
+     - ``make signoff`` from a clean checkout at ``61d8435``; SIGNOFF PASS
+     - +16.8 ps
+     - 0 ps
+     - +7.0 ps (FF)
+     - 0
+     - routing, DRC and LVS clean; the router left 46 markers of its own rules
+     - 7,094 um2
+   * - ``signoff_7``, ``acq_top``
+     - same run; spine aimed 62 ps after the estimate's balance point; SIGNOFF FAIL, 28 passed, electrical (one pin's slew, 321.1 ps against 320) and record fail
+     - +10.5 ps
+     - 0 ps
+     - +7.6 ps (FF)
+     - 0
+     - routing, DRC and LVS clean
+     - 2,623 um2 of cells at the top

@@ -13,7 +13,7 @@ are in `doc/design_review.rst`.
 
 ![Placed top level with its clock tree](runs/acq_top_clock.png)
 
-The routed top (`top_route_6`): the four partitions above and below the spine, the three
+The routed top (`signoff_7`): the four partitions above and below the spine, the three
 snapshot SRAMs and the result table in the spine, the PLL with its keep-out in the lower-left
 corner. In red, the clock tree is drawn as straight lines from each clock driver to the buffers
 and gates it drives: the trunk from the bypass mux up the west column to the spine centre, the
@@ -23,19 +23,22 @@ and the spine's own tree. `runs/acq_top_final.png` shows the routed top and
 
 ## Status
 
-The design is **not signed off**. The latest build (`runs/top_route_6.rst`, commit `0d97d19`,
-built step by step on a rebuilt partition, not one `make signoff` from a clean checkout)
-gives **SIGNOFF PASS at both levels**: the partition with 29 checks, the top with 30, DRC
-included, setup +30.8 ps at SS and hold +5.4 ps at FF. Flat timing of both levels passes in
-both modes at both corners, and scan shift, the four-state simulation, SLVT share,
-utilization, channels and insertion delay pass. Two own checks still fail: the skew across
-both levels (122.0 ps at SS against 100 ps), because the spine is clocked about 50 ps before
-the partitions, and the partition port budgets' hold at FF (worst -6.9 ps).
+The design is **not signed off**. One `make signoff` from a clean checkout at commit `61d8435`
+(`runs/signoff_7.rst`; the commits since change only documents, run records and the figures
+table) gives **SIGNOFF PASS for the partition** (29 checks) and **SIGNOFF FAIL for the top**
+on one item: one output pin's slew, `place4896/Y` at 321.1 ps against 320 ps, which both ECO
+rounds left. Its `record` check failed too, because `runs/signoff.csv` still held an earlier
+top's cell area and wire length; the table is now written from this run. Every other check of the top passes, slack included (setup +10.5 ps at SS, hold
++7.0 ps at FF by the flat timing). Flat timing of both levels, insertion delay, skew across both
+levels (90.2 ps at SS, 89.5 ps at FF), scan shift, the four-state simulation, SLVT share,
+utilization and channels pass. The partition port budgets fail at SS: hold at result and status
+outputs (worst -20.2 ps) and setup at one partition's `rst_n` (-11.0 ps).
 
-The last clean `make signoff` is at `6d10f97` (`runs/signoff_6.rst`): partition SIGNOFF PASS,
-top SIGNOFF FAIL on slack and electrical. Figures below name their run. The RTL is frozen at
-`52a5431`, with one change since: the partitions' unread `st_idle` output was removed (commit
-`29f6697`).
+This is release 1.0: its figures come from `signoff_7`, and each miss is listed below with its
+best figure and cause. The hand-off views are built by `make handoff` from that run.
+
+Figures below name their run. The RTL is frozen at `52a5431`, with one change since: the
+partitions' unread `st_idle` output was removed (commit `29f6697`).
 
 | Target | Requirement | Measured | From | Status |
 |---|---|---|---|---|
@@ -43,49 +46,56 @@ top SIGNOFF FAIL on slack and electrical. Figures below name their run. The RTL 
 | Cycles across a window change | recorded (review R3) | 7,068 | bench run `workload` | recorded |
 | Partition cells | 26,000 planned | 52,322 | partition sign-off, size | estimate corrected |
 | Top's own cells | 15,000 planned | 15,957 | top sign-off, size | near plan |
-| Partition setup and hold, SS and FF, extracted | at least 0 | setup +16.8 ps (SS), hold +7.0 ps (FF) | partition sign-off, slack (`signoff_6`) | met |
-| Top setup and hold, partitions by their views, `func` and `shift` | at least 0 | setup +30.8 ps (SS), hold +5.4 ps (FF); every item passes | top sign-off, slack (`top_route_6`) | met |
-| Flat timing, both levels | at least 0 | setup +16.8 ps (`func` SS), hold +5.4 ps (`func` FF), +24.3 ps (`func` SS), +27.2 ps (`shift` SS), +7.0 ps (`shift` FF) | `flat_timing.tcl` (`top_route_6`) | met |
-| Insertion delay | at most 595 ps | 568.1 ps at SS, 416.6 ps at FF | `clock_tree.py` (`top_route_6`) | met |
-| Skew across both levels | at most 100 ps | 122.0 ps at SS, 134.9 ps at FF (147.9 ps on `signoff_6`, 78.8 ps on `top_route_5`) | `clock_tree.py` (`top_route_6`) | pending |
+| Partition setup and hold, SS and FF, extracted | at least 0 | setup +16.8 ps (SS), hold +7.0 ps (FF) | partition sign-off, slack (`signoff_7`) | met |
+| Top setup and hold, partitions by their views, `func` and `shift` | at least 0 | setup +10.5 ps (SS), hold +7.6 ps (FF); every item passes | top sign-off, slack (`signoff_7`) | met |
+| Flat timing, both levels | at least 0 | setup +10.5 ps (`func` SS), hold +7.0 ps (`func` FF), +14.5 ps (`func` SS), +24.5 ps (`shift` SS), +7.0 ps (`shift` FF) | `flat_timing.tcl` (`signoff_7`) | met |
+| Insertion delay | at most 595 ps | 570.2 ps at SS, 404.0 ps at FF | `clock_tree.py` (`signoff_7`) | met |
+| Skew across both levels | at most 100 ps | 90.2 ps at SS, 89.5 ps at FF (122.0 and 134.9 ps on `top_route_6`) | `clock_tree.py` (`signoff_7`) | met |
 | Clocks (slew, port skew) | sign-off's limits | partition passes; top: clock slew at most 29.0 ps (TT, limit 60), every port skew item passes | sign-off, clocks | met |
-| SLVT share | at most 35 % | 23.18 % | `slvt_share.tcl` on both routed levels | met |
-| Partition utilization | 54 % | 53.6 % | `utilization.tcl` | met |
-| Top outline, channels | 1.25:1, at most 12 um | 1.250:1, widest 11.21 um (PLL to `u_corr2`) | `utilization.tcl`, `check_floorplan.tcl` | met |
-| Static IR drop, partition | 1 % of the 3 % | VDD 0.31 %, VSS 0.28 % | partition sign-off, ir | met |
+| SLVT share | at most 35 % | 23.09 % | `slvt_share.tcl` on both routed levels (`signoff_7`) | met |
+| Partition utilization | 54 % | 53.6 % | `utilization.tcl` (`signoff_7`) | met |
+| Top outline, channels | 1.25:1, at most 12 um | 1.250:1, widest 11.21 um (PLL to `u_corr2`) | `utilization.tcl`, `check_floorplan.tcl` (`signoff_7`) | met |
+| Static IR drop, partition | 1 % of the 3 % | VDD 0.31 %, VSS 0.28 % | partition sign-off, ir (`signoff_7`) | met |
 | Static IR drop, top | 2 % per rail and on `VDD_PLL` | VDD 1.62 %, VSS 1.59 %, `VDD_PLL` 0.65 % at 265.4 mW (`acq_top_ir6`); with the partition's 0.31 %, at most 1.93 % per core rail against 3 % | top sign-off, ir | met |
-| Electrical (slew, capacitance, port buffers) | sign-off's limits | both levels pass (`top_route_6`) | sign-off, electrical | met |
-| Routing | no marker | sign-off's rule check passes at both levels; the partition's router left 46 markers of its own rules after the ECO (see above); top router: none | sign-off, routing | met |
+| Electrical (slew, capacitance, port buffers) | sign-off's limits | partition passes; top: `place4896/Y` 321.1 ps against 320 ps at SS, the rest passes (`signoff_7`) | sign-off, electrical | pending |
+| Routing | no marker | sign-off's rule check passes at both levels; the partition's router left 46 markers of its own rules after the ECO (`signoff_7`), where sign-off's routing, DRC and LVS find nothing; top router: none | sign-off, routing | met |
 | DRC, LVS | clean | both levels: DRC finds nothing outside the rules that stock blocks break too, LVS clean | sign-off, drc and lvs (`acq_top_drc6`, `acq_top_route6`) | met |
 | Coverage | 90 % lines and branches | top 99.2 % and 98.9 % (`acq_top_src4`), partition 99.6 % and 99.4 % | sign-off, coverage | met |
 | Mutants | 85 % and 70 % | top 28 of 30 and 19 of 20 (`acq_top_src4`), partition 29 of 30 and 18 of 20 | sign-off, mutants | met |
 | Gate-level simulation | bench passes | both levels, 24 of 24 | sign-off, gatesim | met |
-| Scan shift, routed netlists | every chain passes | partition 4 of 4, top 22 of 22 | `scan_shift.py --stage 6_final` | met |
-| Four-state simulation | no unknown control output after reset | both levels pass | `make xstate` | met |
-| Partition port budgets | every port of every instance within its budget | every setup item passes; hold at FF fails at five ports (worst -6.9 ps, `u_corr3` `scan_in[2]`, `shift`) | `make port-budgets` (`top_route_6`) | pending |
+| Scan shift, routed netlists | every chain passes | partition 4 of 4, top 22 of 22 | `scan_shift.py --stage 6_final` (`signoff_7`) | met |
+| Four-state simulation | no unknown control output after reset | both levels pass | `make xstate` (`signoff_7`) | met |
+| Partition port budgets | every port of every instance within its budget | FF passes; at SS hold fails at result and status outputs (worst -20.2 ps, `u_corr1` `st_ref_free`, `func`) and setup at `u_corr3` `rst_n` (-11.0 ps); `top_route_6`: hold at FF -6.9 ps | `make port-budgets` (`signoff_7`) | pending |
 
 Open, each with its cause in `signoff/pending` and the run records:
 
-- One clean `make signoff` at commit `0d97d19` or later: not run yet, so release 1.0 is not
-  made. The SIGNOFF PASS lines above come from a build made step by step.
-- Skew across both levels: 122.0 ps at SS. The clock plan balances the spine against the
-  partitions on the placement estimate, which overstated the spine's routed delay by 65 ps and
-  the legs' by 24 ps. Balancing on parasitics closer to the routed ones is the next attempt.
-- Partition port budgets: hold at FF at five ports (worst -6.9 ps), from the same offset.
+- Top electrical: `place4896`, a BUFx2 in the spine, drives `stream_words[7]` 114 um east to
+  `u_corr1` and `u_corr3` (48 fF) with a 321.1 ps edge against 320 ps. The flow's own
+  extraction shows the same figure, and neither ECO round repaired it. Why the ECO's design
+  repair passes over this net has not been traced yet.
+- Partition port budgets, at SS: hold at the result and status outputs of three partitions
+  (worst -20.2 ps) and setup at `rst_n` of `u_corr3` (-11.0 ps). The spine now stands about
+  20 ps after the partitions, which the skew at FF needed, and the top's hold repair works from
+  the partitions' views, whose outputs hold longer than the 70 ps that the budget grants. So the
+  top passes its own hold checks while the budget check fails. Three builds have missed this
+  target (`signoff_6`, `top_route_6`, `signoff_7`).
+- Hand-off: `make handoff` writes every view, but its GDS check fails. The assembled top GDS
+  holds every standard cell that the partition uses with each shape twice, because the flow's
+  merge adds the partition GDS's copies of those cells to the platform's cells of the same name
+  (`runs/signoff_7.rst`). Sign-off's DRC and LVS pass on it, since the copies coincide.
 - The second mutant draw (`--seed 2`) of the partition stays at 25 of 30 over all modules,
   under the bar, with its survivors explained in the specification. The partition testbench
   catches three more control mutants of that draw.
 - The partition's clock tree stage inserted 1,878 hold buffers on `corr_route_3` against 290
   on `corr_route_2`, most of them at scan inputs of the ingest registers. The port budgets
   changed between the two builds (inputs may change at 0 ps and outputs must hold 70 ps); the
-  count has not been traced further.
+  count has not been traced further. The top's tree stage inserted 2,380 on `signoff_7`.
 - The partition is twice its planned size, because the two butterflies' multipliers and the
   16-lane ingest are larger than the plan assumed. Nothing was cut or added to change that.
-- CI took 1,771 s in a copy of the repository at commit `ca7a33b` on this machine, on its own,
-  against the 20 minutes it aims at. The partition's
-  synthesis and placement (about 20 minutes) are its longest chain.
-- The whole `make signoff` took 5 h 47 min on the earlier machine. On the present one the
-  partition took 56 minutes to its final views and the top 43 minutes from synthesis.
+- CI's last run, at commit `04384a1`, took 776 s, within the 20 minutes it aims at.
+- The whole `make signoff` (`signoff_7`) took 5 h 43 min on this machine: the partition 2 h 6 min
+  to its final views, the top 2 h 27 min from synthesis beside the partition's sign-off, and
+  the top's sign-off about 67 min, DRC included, beside the own checks.
 
 ## Tools
 
@@ -102,9 +112,8 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run --only lock,design,bench` and the mutants at both levels, the partition's
 flow through placement with its checks, the partition's views, the top's synthesis,
 `signoff run --early` at both levels, the floorplan check and the bump feed point check, side
-by side. It took 1,771 s in a copy of the repository at commit `ca7a33b`, against the 20
-minutes it aims at. The partition's synthesis and placement (about 20 minutes) are its longest chain,
-so it stays above that goal.
+by side. CI's last run, at commit `04384a1`, took 776 s against the 20 minutes it aims at. The
+partition's synthesis and placement are its longest chain.
 
 Other targets:
 
@@ -120,6 +129,7 @@ Other targets:
 | `make xstate` | four-state simulation of both levels under Icarus |
 | `make port-budgets` | the top's timing at every partition port of every instance against the partition's SDC |
 | `make handoff` | the views for chip integration, with a manifest, in `build/handoff/` |
+| `make signoff-figures` | sign-off's main figures of both levels into `runs/signoff.csv`, which the next run's record check compares |
 | `make pictures` | the layout pictures |
 | `make ownchecks-tests` | each own check fed a broken input, where it must fail |
 
