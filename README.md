@@ -24,8 +24,8 @@ and the spine's own tree. `runs/acq_top_final.png` shows the routed top and
 ## Status
 
 The design is **not signed off**. One `make signoff` from a clean checkout at commit `61d8435`
-(`runs/signoff_7.rst`; the commits since change only documents, run records and the figures
-table) gives **SIGNOFF PASS for the partition** (29 checks) and **SIGNOFF FAIL for the top**
+(`runs/signoff_7.rst`; the commits since change only documents, run records, the figures
+table and the make target that writes it) gives **SIGNOFF PASS for the partition** (29 checks) and **SIGNOFF FAIL for the top**
 on one item: one output pin's slew, `place4896/Y` at 321.1 ps against 320 ps, which both ECO
 rounds left. Its `record` check failed too, because `runs/signoff.csv` still held an earlier
 top's cell area and wire length; the table is now written from this run. Every other check of the top passes, slack included (setup +10.5 ps at SS, hold
