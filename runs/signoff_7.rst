@@ -88,7 +88,20 @@ round cleared it with one resize.
 One slew violation was left by both rounds. ``place4896``, a BUFx2 in the spine, drives
 ``stream_words[7]`` about 114 um east to the pins of ``u_corr1`` and ``u_corr3``, and its
 output reaches 321.07 ps against the 320 ps limit in the flow's own extraction after the second
-round, as in sign-off's.
+round, as in sign-off's. A session on the first round's result with its extraction ran the
+ECO's design repair again with ``-verbose``:
+
+.. code-block:: text
+
+   place4896/Y                           320.00  321.07   -1.07 (VIOLATED)
+   Iteration |   Area    | Resized | Buffers | Nets repaired | Remaining
+       final |     +0.0% |       0 |       0 |             6 |         0
+   [INFO RSZ-0034] Found 6 slew violations.
+   place4896/Y                           320.00  321.07   -1.07 (VIOLATED)
+
+It counts the six nets as repaired and changes nothing, so the repair does not act on the
+extracted slew of these nets. Why was not traced further. The ECO needs an explicit resize of
+any driver that is still over the limit.
 
 Own checks
 ----------

@@ -71,8 +71,10 @@ Open, each with its cause in `signoff/pending` and the run records:
 
 - Top electrical: `place4896`, a BUFx2 in the spine, drives `stream_words[7]` 114 um east to
   `u_corr1` and `u_corr3` (48 fF) with a 321.1 ps edge against 320 ps. The flow's own
-  extraction shows the same figure, and neither ECO round repaired it. Why the ECO's design
-  repair passes over this net has not been traced yet.
+  extraction shows the same figure, and neither ECO round repaired it. Run again by hand on the
+  first round's result and extraction, the ECO's design repair found the six slew violations
+  and reported six nets repaired with no cell resized and no buffer added, so the ECO needs an
+  explicit resize of such drivers.
 - Partition port budgets, at SS: hold at the result and status outputs of three partitions
   (worst -20.2 ps) and setup at `rst_n` of `u_corr3` (-11.0 ps). The spine now stands about
   20 ps after the partitions, which the skew at FF needed, and the top's hold repair works from
