@@ -86,7 +86,8 @@ $(BUILD)/$(1)/stamps/route.done: $(BUILD)/$(1)/stamps/grt.done
 
 $(BUILD)/$(1)/stamps/final.done: $(BUILD)/$(1)/stamps/$(2).done
 	$(call orfs,$(1)) do-finish
-	$(call orfs,$(1)) do-gds
+	$(if $(filter acq_top,$(1)),$(top_merge_gds))
+	$(call orfs,$(1)) do-gds $(if $(filter acq_top,$(1)),CORR_GDS=$(top_corr_gds))
 	touch $$@
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final
@@ -99,8 +100,17 @@ $(1)-route: $(BUILD)/$(1)/stamps/route.done
 $(1)-final: $(BUILD)/$(1)/stamps/final.done
 endef
 
+# The top's GDS takes the partition's layout without its copies of the standard cells, which
+# the merge would add to the platform's cells of the same names (flow/acq_top/partition_gds.py).
+top_corr_gds = $(CURDIR)/$(BUILD)/acq_top/acq_corr_merge.gds
+platform_gds = $(filter-out $(call results,acq_corr)/6_final.gds,$(shell $(call orfs,acq_top) print-GDS_FILES | sed -n 's/^GDS_FILES: //p'))
+define top_merge_gds
+klayout -b -r flow/acq_top/partition_gds.py -rd partition=$(call results,acq_corr)/6_final.gds \
+	  -rd platform="$(platform_gds)" -rd out=$(top_corr_gds)
+endef
+
 $(eval $(call stage_rules,acq_corr,eco))
-$(eval $(call stage_rules,acq_top,eco))
+$(eval $(call stage_rules,acq_top,eco_ports))
 
 # Timing ECO of each level on its routed database (flow/common/eco.tcl): design and timing
 # repair from the extracted parasitics of both corners, then routing of the changed nets only.
@@ -140,6 +150,32 @@ rm -rf $(eco_round2) && mkdir -p $(eco_round2)
 	ECO_REPORT_ODB=5_route.odb ECO_REPORT_SPEF=$(call results,acq_top)/5_4_eco_round2.spef ECO_REPORT_LABEL="second round" \
 	  $(call orfs,acq_top) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_report.tcl RUN_LOG_NAME_STEM=5_4_eco_round2_after
 endef
+
+# A third round of the top, from the second round's result and extraction. flow/acq_top/eco_ports.tcl
+# sizes up the drivers of nets still over the slew limit and repairs the top against the
+# partitions' port budgets at the slow corner; flow/common/eco.tcl then routes the changed nets.
+eco_round3 = $(call results,acq_top)/eco_round3
+$(eval $(call hash_rule,acq_top,eco_ports,flow/acq_top/eco_ports.tcl $(eco_scripts) scripts/port_budgets.tcl constraints/acq_corr.sdc,$(eco_margins)))
+.PHONY: acq_top-eco-ports
+acq_top-eco-ports: $(BUILD)/acq_top/stamps/eco_ports.done
+$(BUILD)/acq_top/stamps/eco_ports.done: $(BUILD)/acq_top/stamps/eco.done $(BUILD)/acq_top/stamps/eco_ports.hash
+	rm -rf $(eco_round3) && mkdir -p $(eco_round3)/budgets
+	BUDGET_STEP=partition BUDGET_MODE=func BUDGET_CORNER=slow BUDGET_REPORTS=$(eco_round3)/budgets \
+	  BUDGET_PARTITION_LIBS="$(call corr_libs,slow)" BUDGET_PARTITION_SDC=constraints/acq_corr.sdc \
+	  BUDGET_PARTITION_NETLIST=$(call results,acq_corr)/6_final.v BUDGET_PARTITION_SPEF=$(call results,acq_corr)/6_final.spef \
+	  sta -no_splash -exit scripts/port_budgets.tcl > $(eco_round3)/budgets/partition.log 2>&1 \
+	  || { tail -5 $(eco_round3)/budgets/partition.log; exit 1; }
+	cp $(call results,acq_top)/5_route.odb $(eco_round3)/5_route_pre_ports.odb
+	cp $(call results,acq_top)/5_route.sdc $(eco_round3)/5_route.sdc
+	$(eco_margins) ECO_SPEF=$(call results,acq_top)/5_4_eco_round2.spef ECO_BUDGETS=$(eco_round3)/budgets/partition.tsv \
+	  $(call orfs,acq_top) RESULTS_DIR=$(eco_round3) run RUN_SCRIPT=$(CURDIR)/flow/acq_top/eco_ports.tcl RUN_LOG_NAME_STEM=5_4_eco_ports
+	$(eco_margins) ECO_SPEF=$(call results,acq_top)/5_4_eco_round2.spef \
+	  $(call orfs,acq_top) RESULTS_DIR=$(eco_round3) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_round3
+	test -f $(eco_round3)/5_4_eco.done
+	cp $(eco_round3)/5_route.odb $(call results,acq_top)/5_route.odb
+	ECO_REPORT_ODB=5_route.odb ECO_REPORT_SPEF=$(call results,acq_top)/5_4_eco_round3.spef ECO_REPORT_LABEL="third round" \
+	  $(call orfs,acq_top) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_report.tcl RUN_LOG_NAME_STEM=5_4_eco_round3_after
+	touch $@
 
 corr: acq_corr-place
 top: acq_top-place

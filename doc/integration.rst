@@ -228,6 +228,9 @@ Some figures rest on models that are estimates, and the chip team must treat the
 * Neither the SRAMs nor the PLL have layout in this kit. Their cells in the GDS are empty, and
   the chip team must merge the real layouts of ``acq_pll``, ``fakeram7_256x256`` and
   ``fakeram_256x64`` before DRC and LVS of the chip.
+* In the top's GDS the partition's via cells carry the prefix ``acq_corr_`` (for example
+  ``acq_corr_VIA_VIA12``), apart from the top's own via cells of the same names, and the
+  standard cells are the platform's, shared by both levels.
 * The IR analysis counts each 256 x 256 SRAM as 8 mW, each 256 x 64 SRAM as 3 mW and the PLL
   as 3 mW on ``VDD_PLL``.
 * The partitions enter the top's timing as Liberty views, which are abstracts of the routed

@@ -1301,6 +1301,23 @@ kept the old patches, routed 29 hold buffers to no violation and ended with 531.
 The route stage keeps its database as ``5_route_pre_eco.odb``, which the ECO reads, so the
 stage can be run again when its script or margins change.
 
+The top runs the script a second time on the first round's result and extraction, and then a
+third round of its own (``flow/acq_top/eco_ports.tcl``, ``make acq_top-eco-ports``), whose edits
+``flow/common/eco.tcl`` routes in the same way. Two misses remained after the second round on
+``signoff_7``. The design repair judges a long net by its own wire estimate, and it counted a
+net 1 ps over the slew limit in the extraction as repaired without changing it. The third round
+therefore sizes up the driver of every net still over the limit, one size at a time, until the
+extraction meets it with the 10 % margin. The top's hold repair also works from the partitions'
+timing views, in which the status and result outputs change long after the budget's 70 ps, so
+the top met its own hold while the budgets failed by up to 20 ps at SS. In the third round each
+timed port of each partition gets, at the slow corner only, the time that its budget gives: an
+output's arc from ``clk`` is assigned the delay that puts its arrival at the mean register
+arrival plus 70 ps (or at the budget's setup time for the maximum), and an input's setup and
+hold checks are assigned the values that put its required times on the budget. The round then
+runs the setup and hold repair with the ECO's margins. The views on disk and sign-off's timing
+are unchanged by this, so the budgets and the top's own timing are each still checked on their
+own.
+
 Scan
 ~~~~
 

@@ -49,7 +49,9 @@ if failures:
     sys.exit(1)
 
 # The partition inside the top must be the partition's own layout, shape for shape on every layer.
+# Its via cells carry the prefix acq_corr_ there, apart from the top's own.
 merged, merged_children = shape_counts(top_layout, "acq_corr")
+merged_children = sorted(name[len("acq_corr_"):] if name.startswith("acq_corr_VIA_") else name for name in merged_children)
 own, own_children = shape_counts(partition_layout, "acq_corr")
 judge(sum(own.values()) > 0, f"partition layout has {sum(own.values())} shapes")
 judge(merged == own and merged_children == own_children,
