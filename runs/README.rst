@@ -414,3 +414,19 @@ level (``make pictures``).
      - 0
      - routing, DRC and LVS clean
      - 2,623 um2 of cells at the top
+   * - ``signoff_8``, ``acq_corr``
+     - ``make signoff`` at ``569be89`` on the ``signoff_7`` build; partition unchanged, sign-off run again; SIGNOFF PASS
+     - +16.8 ps
+     - 0 ps
+     - +7.0 ps (FF)
+     - 0
+     - routing, DRC and LVS clean; the router's 46 markers as before
+     - 7,094 um2
+   * - ``signoff_8``, ``acq_top``
+     - same run; third ECO round (slew resize, repair to the port budgets, 207 cells, 413 nets routed to 0 violations), GDS merge without the partition's cell copies; SIGNOFF PASS after the stale pending row was removed
+     - +10.5 ps
+     - 0 ps
+     - +7.6 ps (FF)
+     - 0
+     - routing, DRC and LVS clean
+     - 2,638 um2 of cells at the top

@@ -13,7 +13,7 @@ are in `doc/design_review.rst`.
 
 ![Placed top level with its clock tree](runs/acq_top_clock.png)
 
-The routed top (`signoff_7`): the four partitions above and below the spine, the three
+The routed top (`signoff_8`): the four partitions above and below the spine, the three
 snapshot SRAMs and the result table in the spine, the PLL with its keep-out in the lower-left
 corner. In red, the clock tree is drawn as straight lines from each clock driver to the buffers
 and gates it drives: the trunk from the bypass mux up the west column to the spine centre, the
@@ -23,19 +23,21 @@ and the spine's own tree. `runs/acq_top_final.png` shows the routed top and
 
 ## Status
 
-The design is **not signed off**. One `make signoff` from a clean checkout at commit `61d8435`
-(`runs/signoff_7.rst`; the commits since change only documents, run records, the figures
-table and the make target that writes it) gives **SIGNOFF PASS for the partition** (29 checks) and **SIGNOFF FAIL for the top**
-on one item: one output pin's slew, `place4896/Y` at 321.1 ps against 320 ps, which both ECO
-rounds left. Its `record` check failed too, because `runs/signoff.csv` still held an earlier
-top's cell area and wire length; the table is now written from this run. Every other check of the top passes, slack included (setup +10.5 ps at SS, hold
-+7.0 ps at FF by the flat timing). Flat timing of both levels, insertion delay, skew across both
-levels (90.2 ps at SS, 89.5 ps at FF), scan shift, the four-state simulation, SLVT share,
-utilization and channels pass. The partition port budgets fail at SS: hold at result and status
-outputs (worst -20.2 ps) and setup at one partition's `rst_n` (-11.0 ps).
+`make signoff` at commit `569be89` (`runs/signoff_8.rst`) gives **SIGNOFF PASS for the
+partition** (29 checks) and **SIGNOFF PASS for the top** (30 checks), and every own check
+passes: flat timing of both levels, insertion delay and skew across both levels, the partition
+port budgets, scan shift, the four-state simulation, SLVT share, utilization and channels. The
+hand-off's GDS check passes too. That run was not from a clean checkout. It ran on the build
+that `signoff_7` left (a clean `make signoff` at `61d8435`), and only the stages whose inputs
+had changed ran again: the top's new third ECO round, its final stage, both sign-off runs and
+the own checks. The top's first sign-off of that run failed one item only because
+`signoff/pending` still listed its slew miss, which no longer failed. The row was removed and
+the top's sign-off was run again on the same database. A clean `make signoff` at one commit
+that passes at both levels is still to be run.
 
-This is release 1.0: its figures come from `signoff_7`, and each miss is listed below with its
-best figure and cause. The hand-off views are built by `make handoff` from that run.
+Release 1.0 (`1ec7fe0`) took its figures from `signoff_7`, where the top failed on one pin's
+slew and the port budgets failed at SS. The figures below come from `signoff_8` unless a row
+names another run.
 
 Figures below name their run. The RTL is frozen at `52a5431`, with one change since: the
 partitions' unread `st_idle` output was removed (commit `29f6697`).
@@ -46,45 +48,41 @@ partitions' unread `st_idle` output was removed (commit `29f6697`).
 | Cycles across a window change | recorded (review R3) | 7,068 | bench run `workload` | recorded |
 | Partition cells | 26,000 planned | 52,322 | partition sign-off, size | estimate corrected |
 | Top's own cells | 15,000 planned | 15,957 | top sign-off, size | near plan |
-| Partition setup and hold, SS and FF, extracted | at least 0 | setup +16.8 ps (SS), hold +7.0 ps (FF) | partition sign-off, slack (`signoff_7`) | met |
-| Top setup and hold, partitions by their views, `func` and `shift` | at least 0 | setup +10.5 ps (SS), hold +7.6 ps (FF); every item passes | top sign-off, slack (`signoff_7`) | met |
-| Flat timing, both levels | at least 0 | setup +10.5 ps (`func` SS), hold +7.0 ps (`func` FF), +14.5 ps (`func` SS), +24.5 ps (`shift` SS), +7.0 ps (`shift` FF) | `flat_timing.tcl` (`signoff_7`) | met |
-| Insertion delay | at most 595 ps | 570.2 ps at SS, 404.0 ps at FF | `clock_tree.py` (`signoff_7`) | met |
-| Skew across both levels | at most 100 ps | 90.2 ps at SS, 89.5 ps at FF (122.0 and 134.9 ps on `top_route_6`) | `clock_tree.py` (`signoff_7`) | met |
+| Partition setup and hold, SS and FF, extracted | at least 0 | setup +16.8 ps (SS), hold +7.0 ps (FF) | partition sign-off, slack (`signoff_8`) | met |
+| Top setup and hold, partitions by their views, `func` and `shift` | at least 0 | setup +10.5 ps (SS), hold +7.6 ps (FF); every item passes | top sign-off, slack (`signoff_8`) | met |
+| Flat timing, both levels | at least 0 | setup +10.5 ps (`func` SS), hold +7.0 ps (`func` FF), +14.5 ps (`func` SS), +24.5 ps (`shift` SS), +7.0 ps (`shift` FF) | `flat_timing.tcl` (`signoff_8`) | met |
+| Insertion delay | at most 595 ps | 570.2 ps at SS, 404.0 ps at FF | `clock_tree.py` (`signoff_8`) | met |
+| Skew across both levels | at most 100 ps | 90.2 ps at SS, 89.5 ps at FF (122.0 and 134.9 ps on `top_route_6`) | `clock_tree.py` (`signoff_8`) | met |
 | Clocks (slew, port skew) | sign-off's limits | partition passes; top: clock slew at most 29.0 ps (TT, limit 60), every port skew item passes | sign-off, clocks | met |
-| SLVT share | at most 35 % | 23.09 % | `slvt_share.tcl` on both routed levels (`signoff_7`) | met |
-| Partition utilization | 54 % | 53.6 % | `utilization.tcl` (`signoff_7`) | met |
-| Top outline, channels | 1.25:1, at most 12 um | 1.250:1, widest 11.21 um (PLL to `u_corr2`) | `utilization.tcl`, `check_floorplan.tcl` (`signoff_7`) | met |
-| Static IR drop, partition | 1 % of the 3 % | VDD 0.31 %, VSS 0.28 % | partition sign-off, ir (`signoff_7`) | met |
-| Static IR drop, top | 2 % per rail and on `VDD_PLL` | VDD 1.62 %, VSS 1.59 %, `VDD_PLL` 0.65 % at 265.4 mW (`acq_top_ir6`); with the partition's 0.31 %, at most 1.93 % per core rail against 3 % | top sign-off, ir | met |
-| Electrical (slew, capacitance, port buffers) | sign-off's limits | partition passes; top: `place4896/Y` 321.1 ps against 320 ps at SS, the rest passes (`signoff_7`) | sign-off, electrical | pending |
-| Routing | no marker | sign-off's rule check passes at both levels; the partition's router left 46 markers of its own rules after the ECO (`signoff_7`), where sign-off's routing, DRC and LVS find nothing; top router: none | sign-off, routing | met |
+| SLVT share | at most 35 % | 23.07 % | `slvt_share.tcl` on both routed levels (`signoff_8`) | met |
+| Partition utilization | 54 % | 53.6 % | `utilization.tcl` (`signoff_8`) | met |
+| Top outline, channels | 1.25:1, at most 12 um | 1.250:1, widest 11.21 um (PLL to `u_corr2`) | `utilization.tcl`, `check_floorplan.tcl` (`signoff_8`) | met |
+| Static IR drop, partition | 1 % of the 3 % | VDD 0.31 %, VSS 0.28 % | partition sign-off, ir (`signoff_8`) | met |
+| Static IR drop, top | 2 % per rail and on `VDD_PLL` | VDD 1.61 %, VSS 1.59 %, `VDD_PLL` 0.65 % at 265.8 mW; with the partition's 0.31 %, at most 1.92 % per core rail against 3 % | top sign-off, ir (`signoff_8`) | met |
+| Electrical (slew, capacitance, port buffers) | sign-off's limits | both levels pass; the top's third ECO round sized `place4896` up from 321.1 ps (`signoff_7`) to 218.2 ps | sign-off, electrical (`signoff_8`) | met |
+| Routing | no marker | sign-off's rule check passes at both levels; the partition's router left 46 markers of its own rules after the ECO (`signoff_8`), where sign-off's routing, DRC and LVS find nothing; top router: none | sign-off, routing | met |
 | DRC, LVS | clean | both levels: DRC finds nothing outside the rules that stock blocks break too, LVS clean | sign-off, drc and lvs (`acq_top_drc6`, `acq_top_route6`) | met |
 | Coverage | 90 % lines and branches | top 99.2 % and 98.9 % (`acq_top_src4`), partition 99.6 % and 99.4 % | sign-off, coverage | met |
 | Mutants | 85 % and 70 % | top 28 of 30 and 19 of 20 (`acq_top_src4`), partition 29 of 30 and 18 of 20 | sign-off, mutants | met |
 | Gate-level simulation | bench passes | both levels, 24 of 24 | sign-off, gatesim | met |
-| Scan shift, routed netlists | every chain passes | partition 4 of 4, top 22 of 22 | `scan_shift.py --stage 6_final` (`signoff_7`) | met |
-| Four-state simulation | no unknown control output after reset | both levels pass | `make xstate` (`signoff_7`) | met |
-| Partition port budgets | every port of every instance within its budget | FF passes; at SS hold fails at result and status outputs (worst -20.2 ps, `u_corr1` `st_ref_free`, `func`) and setup at `u_corr3` `rst_n` (-11.0 ps); `top_route_6`: hold at FF -6.9 ps | `make port-budgets` (`signoff_7`) | pending |
+| Scan shift, routed netlists | every chain passes | partition 4 of 4, top 22 of 22 | `scan_shift.py --stage 6_final` (`signoff_8`) | met |
+| Four-state simulation | no unknown control output after reset | both levels pass | `make xstate` (`signoff_8`) | met |
+| Partition port budgets | every port of every instance within its budget | every session passes; worst hold +8.0 ps (`u_corr3` `res_peak1[27]`, SS `func`), `u_corr3` `rst_n` setup +40.3 ps; `signoff_7`: hold -20.2 ps and setup -11.0 ps at SS | `make port-budgets` (`signoff_8`) | met |
 
-Open, each with its cause in `signoff/pending` and the run records:
+Closed by `signoff_8`: the top's slew miss, the port budgets at SS and the doubled shapes in
+the assembled GDS (`runs/signoff_8.rst`). `signoff/pending` is empty.
 
-- Top electrical: `place4896`, a BUFx2 in the spine, drives `stream_words[7]` 114 um east to
-  `u_corr1` and `u_corr3` (48 fF) with a 321.1 ps edge against 320 ps. The flow's own
-  extraction shows the same figure, and neither ECO round repaired it. Run again by hand on the
-  first round's result and extraction, the ECO's design repair found the six slew violations
-  and reported six nets repaired with no cell resized and no buffer added, so the ECO needs an
-  explicit resize of such drivers.
-- Partition port budgets, at SS: hold at the result and status outputs of three partitions
-  (worst -20.2 ps) and setup at `rst_n` of `u_corr3` (-11.0 ps). The spine now stands about
-  20 ps after the partitions, which the skew at FF needed, and the top's hold repair works from
-  the partitions' views, whose outputs hold longer than the 70 ps that the budget grants. So the
-  top passes its own hold checks while the budget check fails. Three builds have missed this
-  target (`signoff_6`, `top_route_6`, `signoff_7`).
-- Hand-off: `make handoff` writes every view, but its GDS check fails. The assembled top GDS
-  holds every standard cell that the partition uses with each shape twice, because the flow's
-  merge adds the partition GDS's copies of those cells to the platform's cells of the same name
-  (`runs/signoff_7.rst`). Sign-off's DRC and LVS pass on it, since the copies coincide.
+Open, and weaknesses found along the way:
+
+- The release figures do not yet come from one clean `make signoff`: `signoff_8` reused the
+  stages of `signoff_7` that had not changed, and its top sign-off was run a second time after
+  the stale pending row was removed.
+- The third ECO round gives the partitions' ports their budgets by assigned delays and checks
+  at the slow corner only, since the fast corner passed. A fast-corner miss of a budget would
+  not be repaired there, though the own check would still report it.
+- A run of the shared ECO script on the third round's edited database stopped with RSZ-0074 on
+  a net that the round had not touched. The cause was not traced, and the round routes its own
+  nets with a copy of that script's routing steps.
 - The second mutant draw (`--seed 2`) of the partition stays at 25 of 30 over all modules,
   under the bar, with its survivors explained in the specification. The partition testbench
   catches three more control mutants of that draw.
@@ -95,7 +93,7 @@ Open, each with its cause in `signoff/pending` and the run records:
 - The partition is twice its planned size, because the two butterflies' multipliers and the
   16-lane ingest are larger than the plan assumed. Nothing was cut or added to change that.
 - CI's last run, at commit `04384a1`, took 776 s, within the 20 minutes it aims at.
-- The whole `make signoff` (`signoff_7`) took 5 h 43 min on this machine: the partition 2 h 6 min
+- The last clean `make signoff` (`signoff_7`) took 5 h 43 min on this machine: the partition 2 h 6 min
   to its final views, the top 2 h 27 min from synthesis beside the partition's sign-off, and
   the top's sign-off about 67 min, DRC included, beside the own checks.
 
@@ -124,6 +122,7 @@ Other targets:
 | `make acq_corr-place`, `make acq_top-place` | place a level |
 | `make acq_corr-final`, `make acq_top-final` | take a level to GDS through its ECO stage |
 | `make acq_corr-eco`, `make acq_top-eco` | a level's timing ECO on its routed database (`flow/common/eco.tcl`) |
+| `make acq_top-eco-ports` | the top's third ECO round: slew resize and repair to the partitions' port budgets (`flow/acq_top/eco_ports.tcl`) |
 | `make VIEW_STAGE=final acq_corr-views` | the partition's timing views and abstract, one corner a session (`place`, `cts` or `grt` while it is not yet routed) |
 | `make signoff` | every level from its sources to GDS, then `signoff run` on both levels and all own checks (hours, outside CI) |
 | `make ownchecks` | flat timing, insertion delay and skew, SLVT share, utilization and channels |
