@@ -1302,9 +1302,9 @@ The route stage keeps its database as ``5_route_pre_eco.odb``, which the ECO rea
 stage can be run again when its script or margins change.
 
 The top runs the script a second time on the first round's result and extraction, and then a
-third round of its own (``flow/acq_top/eco_ports.tcl``, ``make acq_top-eco-ports``), whose edits
-``flow/common/eco.tcl`` routes in the same way. Two misses remained after the second round on
-``signoff_7``. The design repair judges a long net by its own wire estimate, and it counted a
+third round of its own (``flow/acq_top/eco_ports.tcl``, ``make acq_top-eco-ports``), which
+legalizes and routes its edits with the same steps. Two misses remained after the second round
+on ``signoff_7``. The design repair judges a long net by its own wire estimate, and it counted a
 net 1 ps over the slew limit in the extraction as repaired without changing it. The third round
 therefore sizes up the driver of every net still over the limit, one size at a time, until the
 extraction meets it with the 10 % margin. The top's hold repair also works from the partitions'
@@ -1316,7 +1316,8 @@ arrival plus 70 ps (or at the budget's setup time for the maximum), and an input
 hold checks are assigned the values that put its required times on the budget. The round then
 runs the setup and hold repair with the ECO's margins. The views on disk and sign-off's timing
 are unchanged by this, so the budgets and the top's own timing are each still checked on their
-own.
+own. On ``signoff_8`` this cost 207 cells, almost all hold buffers on result and status
+paths into the spine, and the worst budget margin went from -20.2 ps to +8.0 ps.
 
 Scan
 ~~~~

@@ -82,7 +82,8 @@ Open, and weaknesses found along the way:
   not be repaired there, though the own check would still report it.
 - A run of the shared ECO script on the third round's edited database stopped with RSZ-0074 on
   a net that the round had not touched. The cause was not traced, and the round routes its own
-  nets with a copy of that script's routing steps.
+  nets with a copy of that script's routing steps (about 40 lines). The two should share one
+  file, a change that reruns the partition's ECO stage and so waits for the next clean build.
 - The second mutant draw (`--seed 2`) of the partition stays at 25 of 30 over all modules,
   under the bar, with its survivors explained in the specification. The partition testbench
   catches three more control mutants of that draw.
