@@ -93,6 +93,16 @@ Own checks
    PASS setup u_corr3 reset slow func: +40.3 ps at rst_n, limit 0
    port_budgets top slow func: 0 failures (and 0 in each of the other three sessions)
 
+``make ownchecks-tests`` on this build first failed its port budget case, because the test
+still looked for the broadcast input budget of 376 ps that the partition's SDC had before
+``bdcd86b`` (565 ps since). It now reads the budget from the SDC, and all 18 cases then gave
+their expected verdicts, among them:
+
+.. code-block:: text
+
+   ok   budgets_tight_pass: passes
+   ok   budgets_tight_fail: FAIL setup u_corr0 broadcast slow func: -0.5 ps at bc_data[57], limit 0
+
 ==========================================  ===============  ===============
 Figure                                      ``signoff_7``    ``signoff_8``
 ==========================================  ===============  ===============

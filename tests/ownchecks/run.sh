@@ -140,10 +140,11 @@ expect budgets_missing_spef fail "no file $work/no_such.spef" \
 port_budgets baseline $top/6_final.spef constraints/acq_corr.sdc > $work/budgets_baseline.log 2>&1
 if [[ $(grep -E '^(PASS|FAIL) setup u_corr0 broadcast' $work/budgets_baseline.log) =~ ^PASS.*:\ \+([0-9]+)\.[0-9]\ ps ]]; then
   margin=${BASH_REMATCH[1]}
+  given=$(sed -n 's/^set_input_delay {\*}\$outside -max \([0-9]*\) \$data_inputs$/\1/p' constraints/acq_corr.sdc)
   for verdict in pass fail; do
-    [ $verdict = pass ] && budget=$(( 376 - margin ))
-    [ $verdict = fail ] && budget=$(( 376 - margin - 1 ))
-    sed "s/-max 376 \$data_inputs/-max $budget \$data_inputs/" constraints/acq_corr.sdc > $work/budget_$verdict.sdc
+    [ $verdict = pass ] && budget=$(( ${given:-0} - margin ))
+    [ $verdict = fail ] && budget=$(( ${given:-0} - margin - 1 ))
+    sed "s/-max $given \$data_inputs/-max $budget \$data_inputs/" constraints/acq_corr.sdc > $work/budget_$verdict.sdc
     if cmp -s constraints/acq_corr.sdc $work/budget_$verdict.sdc; then
       echo "FAIL budgets: the input budget of constraints/acq_corr.sdc was not found to edit"
       touch $work/failed
