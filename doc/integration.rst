@@ -193,23 +193,23 @@ The run fails on any negative margin and on any input it cannot read. ``make own
 feeds it a missing top SPEF, and the partition's input budget moved to just past and just
 inside the broadcast setup margin of ``u_corr0``.
 
-On the routed levels of ``runs/corr_route_3.rst`` and ``runs/top_route_4.rst``, with this
-split, every broadcast, command and scan input passes in both modes at SS and FF. The checks
-count 15 misses.
+On ``signoff_8`` (``runs/signoff_8.rst``) every port of every instance meets its budget in
+both modes at SS and FF. The smallest margins are at the result and status outputs at SS,
+where the top's capture registers in the spine are clocked later than the partitions' mean.
 
 =====================================  ============================================
 Port group                             Worst margin
 =====================================  ============================================
-``scan_out[0]``, setup, ``func``       -54.0 ps (``u_corr0``, SS)
-``scan_out[0]``, setup, ``shift``      -234.2 ps (``u_corr0``, SS)
-``res_*`` and ``st_*``, hold, ``func``  -13.6 ps (``u_corr1``, ``res_tag[5]``, SS)
+``res_*``, hold, ``func``              +8.0 ps (``u_corr3``, ``res_peak1[27]``, SS)
+``st_*``, hold, ``func``               +9.3 ps (``u_corr3``, ``st_ref_free``, SS)
+``rst_n``, setup, ``func``             +40.3 ps (``u_corr3``, SS)
 =====================================  ============================================
 
-The top carries chain 0 of each partition on across the die, so ``scan_out[0]`` needs the
-same split as the scan inputs. The outputs' hold misses come from the top's capture registers,
-which sit later than the partition's mean by more than the 70 ps that the budget allows. The
-top times the partitions by their views, where these paths pass, so its repair does not see
-them, and the budgets are not yet held as a contract between the levels.
+The top times the partitions by their views, in which these outputs change much later than the
+budget allows, so its ordinary repair does not see the budget. The top's third ECO round
+(``flow/acq_top/eco_ports.tcl``) therefore assigns every timed port its budget's time at SS
+before its hold and setup repair. A chip that reuses the partition elsewhere must hold the
+budgets in the same way, since the views alone do not hold the partition to them.
 
 Estimated models
 ----------------
@@ -286,26 +286,16 @@ in ``-dirty`` when the working tree had changes.
 Open items
 ----------
 
-The design is not signed off. In plain words, the rows of ``signoff/pending`` say this. The
-figures are from the partition of ``runs/corr_route_4.rst``, which has SIGNOFF PASS after its
-ECO stage, and the top of ``runs/top_route_5.rst``, which was built on that partition's views
-and closed by an ECO stage on its routed database.
+``signoff/pending`` is empty. On ``signoff_8`` both levels give SIGNOFF PASS and every one of
+the project's own checks passes. That run reused the stages of ``signoff_7`` whose inputs had
+not changed, and the top's verdict comes from a second sign-off run on the same database after
+a stale pending row was removed, so a clean ``make signoff`` at one commit is still to be run.
 
-* Flat timing of both levels misses hold at ``scan_in[18]`` by 15.5 ps at SS in ``func`` and
-  6.8 ps in ``shift``. In the flat design that port's input delay counts from the mean arrival
-  over all registers, which the partitions' registers set 20 ps before the top's own, and the
-  top's own timing, which counts from the top's registers, passes it.
-* The partition port budgets miss setup at the scan outputs and by 3.4 ps on the 70 ps hold
-  of one result output. The scan outputs had the registered outputs' share, although the top
-  carries them on to its own pins. The split above is the corrected one, and both levels must
-  be rebuilt on it.
-* The top's sign-off ran in parts. Every part passes, DRC and LVS included, but only a whole
-  run gives the verdict.
-
-Top timing in ``func`` and ``shift`` at SS and FF through the partition views, clock slew and
-port skew, slew, capacitance and port buffers, static drop on every rail (VDD 1.62 %, VSS
-1.59 % and ``VDD_PLL`` 0.65 % at the top, 0.31 % in the partition), insertion delay (554.4 ps
-at SS) and skew across both levels (78.8 ps at SS), partition utilization (53.6 %), the top's
-channels (11.21 um), routing, LVS and gate-level simulation of both levels and the scan chains
-through both routed netlists meet their targets. The partition's ``st_idle`` output, which
-nothing at the top read, has been removed.
+Top timing in ``func`` and ``shift`` at SS and FF through the partition views (setup +10.5 ps
+at SS, hold +7.6 ps at FF), clock slew and port skew, slew, capacitance and port buffers,
+static drop on every rail (VDD 1.61 %, VSS 1.59 % and ``VDD_PLL`` 0.65 % at the top, 0.31 %
+in the partition), insertion delay (570.2 ps at SS) and skew across both levels (90.2 ps at SS,
+89.5 ps at FF), flat timing of both levels, partition utilization (53.6 %), the top's channels
+(11.21 um), routing, DRC, LVS and gate-level simulation of both levels and the scan chains
+through both routed netlists meet their targets on ``signoff_8``. The partition's ``st_idle``
+output, which nothing at the top read, has been removed.
