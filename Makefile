@@ -117,7 +117,7 @@ $(eval $(call stage_rules,acq_top,eco_ports))
 # The extraction before and after runs in sessions of its own (flow/common/eco_report.tcl).
 # The final stage starts from the result. The margins are in ps, the slew margin in percent.
 eco_margins = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8 ECO_SLEW_MARGIN=10
-eco_scripts = flow/common/eco.tcl flow/common/eco_report.tcl
+eco_scripts = flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_report.tcl
 $(eval $(call hash_rule,acq_corr,eco,$(eco_scripts),$(eco_margins)))
 $(eval $(call hash_rule,acq_top,eco,$(eco_scripts),$(eco_margins) rounds 2))
 .PHONY: acq_corr-eco acq_top-eco

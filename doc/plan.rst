@@ -1303,7 +1303,8 @@ stage can be run again when its script or margins change.
 
 The top runs the script a second time on the first round's result and extraction, and then a
 third round of its own (``flow/acq_top/eco_ports.tcl``, ``make acq_top-eco-ports``), which
-legalizes and routes its edits with the same steps. Two misses remained after the second round
+legalizes its edits and routes them with the routing steps that the two scripts share
+(``flow/common/eco_route.tcl``). Two misses remained after the second round
 on ``signoff_7``. The design repair judges a long net by its own wire estimate, and it counted a
 net 1 ps over the slew limit in the extraction as repaired without changing it. The third round
 therefore sizes up the driver of every net still over the limit, one size at a time, until the

@@ -292,60 +292,7 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets routed again"
 
-# As in eco.tcl, the tree's non-default rules come off, because the router found violations
-# at untouched tree nets with them in place. Old wires keep their rules.
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
-}
-
-# A pin of an untouched net beside a new cell can lose its access point (DRT-1231). That
-# net loses its wires too and the route starts again.
-proc route_changed_nets {block} {
-  set log_name $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_ports_drc.rpt \
-        -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1} message]} return
-    if {$attempt == 4 || ![string match *DRT-1231* $message]} { error $message }
-    set log [open $log_name]
-    set text [read $log]
-    close $log
-    set blocked [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-    if {![llength $blocked]} { error "eco_ports.tcl: DRT-1231 but no pin named in $log_name" }
-    foreach {line pin} $blocked {
-      set net [[$block findITerm $pin] getNet]
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-      puts "eco: route attempt $attempt stopped at $pin, wires of [$net getName] removed"
-    }
-  }
-}
-route_changed_nets $block
-
-# Nets named in the router's remaining violations are routed again on fresh guides.
-set report [open $::env(REPORTS_DIR)/5_4_eco_ports_drc.rpt]
-set marked {}
-foreach {line sources} [regexp -all -inline {srcs: ([^\n]*)} [read $report]] {
-  foreach source [regexp -all -inline {\S+} $sources] {
-    if {[regexp {^net:(.*)$} $source -> name] && $name ni {VDD VSS}} { dict set marked $name 1 }
-  }
-}
-close $report
-if {[dict size $marked]} {
-  foreach name [dict keys $marked] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  puts "eco: [dict size $marked] nets named in the router's remaining violations are routed again"
-  global_route -allow_congestion
-  route_changed_nets $block
-}
-if {![design_is_routed]} {
-  error "eco_ports.tcl: the design has unrouted nets after the round"
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-close [open $::env(RESULTS_DIR)/5_4_eco.done w]
+# The changed nets are routed and the result written by the steps shared with eco.tcl.
+set eco_drc_report $::env(REPORTS_DIR)/5_4_eco_ports_drc.rpt
+set eco_script eco_ports.tcl
+source $::env(PROJECT_DIR)/flow/common/eco_route.tcl

@@ -81,9 +81,9 @@ Open, and weaknesses found along the way:
   at the slow corner only, since the fast corner passed. A fast-corner miss of a budget would
   not be repaired there, though the own check would still report it.
 - A run of the shared ECO script on the third round's edited database stopped with RSZ-0074 on
-  a net that the round had not touched. The cause was not traced, and the round routes its own
-  nets with a copy of that script's routing steps (about 40 lines). The two should share one
-  file, a change that reruns the partition's ECO stage and so waits for the next clean build.
+  a net that the round had not touched. The cause was not traced; the round does its own
+  repair and hands its changed nets to the routing steps that both ECO scripts share
+  (`flow/common/eco_route.tcl`).
 - The second mutant draw (`--seed 2`) of the partition stays at 25 of 30 over all modules,
   under the bar, with its survivors explained in the specification. The partition testbench
   catches three more control mutants of that draw.
