@@ -251,11 +251,12 @@ runs/%_place.png: $(BUILD)/%/stamps/place.done scripts/layout_picture.py
 	  -rd lefs=$(subst $(space),$(comma),$(strip $(call level_lefs,$*)))
 
 # CI: sign-off's source checks and mutants of both levels run beside the partition's flow
-# through placement, which ends with its checks and early sign-off of both levels.
+# through placement. The placed partition's checks, its early sign-off and the top's synthesis
+# on its views with the top's early sign-off then run side by side, as none reads another.
 levels = acq_corr acq_top
-.PHONY: ci ci-all ci-flow $(levels:%=%-ci-sources) $(levels:%=%-ci-mutants)
+.PHONY: ci ci-all ci-flow $(levels:%=%-ci-sources) $(levels:%=%-ci-mutants) $(levels:%=%-ci-early)
 ci:
-	$(MAKE) -j 5 ci-all threads_acq_corr=8
+	$(MAKE) -j 6 ci-all threads_acq_corr=8
 ci-all: $(levels:%=%-ci-sources) $(levels:%=%-ci-mutants) ci-flow bump-sources
 
 $(levels:%=%-ci-sources): %-ci-sources:
@@ -264,8 +265,12 @@ $(levels:%=%-ci-sources): %-ci-sources:
 $(levels:%=%-ci-mutants): %-ci-mutants:
 	signoff run signoff/$*.toml --only mutants -j 6 --out $(BUILD)/signoff/ci_mutants_$*
 
-ci-flow: acq_corr-check acq_corr-check-floorplan acq_corr-views acq_top-synth
+ci-flow: acq_corr-check acq_corr-check-floorplan $(levels:%=%-ci-early)
+
+acq_corr-ci-early: acq_corr-place
 	signoff run signoff/acq_corr.toml --early $(call results,acq_corr)/3_place.odb --out $(BUILD)/signoff/ci_early_acq_corr
+
+acq_top-ci-early: acq_top-synth
 	signoff run signoff/acq_top.toml --early $(call results,acq_top)/1_2_yosys.v --out $(BUILD)/signoff/ci_early_acq_top
 
 # Every level from its sources to GDS, then sign-off of the partition and the top and the
