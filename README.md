@@ -93,7 +93,12 @@ Open, and weaknesses found along the way:
   count has not been traced further. The top's tree stage inserted 2,380 on `signoff_7`.
 - The partition is twice its planned size, because the two butterflies' multipliers and the
   16-lane ingest are larger than the plan assumed. Nothing was cut or added to change that.
-- CI's last run, at commit `04384a1`, took 776 s, within the 20 minutes it aims at.
+- CI aims at 20 minutes and its last runs took about 1,675 s (1,674 s at `27a66f3`). A timed
+  run of `make ci` in a clone took 1,728 s, of which the partition's synthesis, floorplan and
+  placement on 8 threads took about 1,300 s and the steps after placement about 430 s, one
+  after another. Those steps now run side by side, which should save about 200 s by the same
+  run's step times. The partition's flow alone stays above 20 minutes, and no check that CI
+  must run was dropped.
 - The last clean `make signoff` (`signoff_7`) took 5 h 43 min on this machine: the partition 2 h 6 min
   to its final views, the top 2 h 27 min from synthesis beside the partition's sign-off, and
   the top's sign-off about 67 min, DRC included, beside the own checks.
