@@ -250,7 +250,7 @@ runs/%_place.png: $(BUILD)/%/stamps/place.done scripts/layout_picture.py
 	klayout -zz -r scripts/layout_picture.py -rd def=$(BUILD)/$*/3_place.def -rd out=$@ -rd width=640 \
 	  -rd lefs=$(subst $(space),$(comma),$(strip $(call level_lefs,$*)))
 
-# CI: sign-off's source checks and mutants of both levels run beside the partition's flow
+# CI: sign-off's source checks, coverage and mutants of both levels run beside the partition's flow
 # through placement. The placed partition's checks, its early sign-off and the top's synthesis
 # on its views with the top's early sign-off then run side by side, as none reads another.
 levels = acq_corr acq_top
@@ -260,7 +260,7 @@ ci:
 ci-all: $(levels:%=%-ci-sources) $(levels:%=%-ci-mutants) ci-flow bump-sources
 
 $(levels:%=%-ci-sources): %-ci-sources:
-	signoff run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff/ci_sources_$*
+	signoff run signoff/$*.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_sources_$*
 
 $(levels:%=%-ci-mutants): %-ci-mutants:
 	signoff run signoff/$*.toml --only mutants -j 6 --out $(BUILD)/signoff/ci_mutants_$*

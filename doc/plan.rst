@@ -1940,5 +1940,7 @@ unannotated ones. The first full pass gave setup -10.0 ps and hold -62.0 ps at S
 an insertion delay of 677.5 ps and a skew of 407.9 ps at SS, an SLVT share of 21.44 % and a
 partition utilization of 56.0 % (``signoff/pending``).
 
-CI runs the command's lock, design and bench checks on both levels, the partition's flow through
-global placement with these checks, and the command's early checks on both levels.
+CI runs the command's lock, design, bench, coverage and mutant checks on both levels, the
+partition's flow through global placement with these checks, and the command's early checks on
+both levels. Coverage joined CI at RTL freeze and adds about 200 s to each level's source
+checks, which still end long before the partition is placed.
