@@ -87,10 +87,15 @@ Open, and weaknesses found along the way:
 - The second mutant draw (`--seed 2`) of the partition stays at 25 of 30 over all modules,
   under the bar, with its survivors explained in the specification. The partition testbench
   catches three more control mutants of that draw.
-- The partition's clock tree stage inserted 1,878 hold buffers on `corr_route_3` against 290
-  on `corr_route_2`, most of them at scan inputs of the ingest registers. The port budgets
-  changed between the two builds (inputs may change at 0 ps and outputs must hold 70 ps); the
-  count has not been traced further. The top's tree stage inserted 2,380 on `signoff_7`.
+- The partition's clock tree stage inserts 1,878 hold buffers (290 on `corr_route_2`). A
+  timing report of `signoff_8`'s partition after its tree stage (placement parasitics, SS)
+  shows the cause. The engine's gated tree reaches its flops at about 150 ps, and the free
+  register tree, which the tree builder delays with two buffers of its own, reaches its flops at
+  about 215 ps and the SRAMs' clock buffers later still. Scan chains stitched by location hop
+  from engine flops to ingest flops (worst `u_ingest/ing_data0[24]` at `SI`, -45 ps before
+  repair), and the engine's write data meets the SRAMs' write pins across the same gap, so
+  each such path gets hold buffers. Balancing the two trees at the partition would remove most
+  of them. It changes the partition and so waits for a build of its own.
 - The partition is twice its planned size, because the two butterflies' multipliers and the
   16-lane ingest are larger than the plan assumed. Nothing was cut or added to change that.
 - CI aims at 20 minutes and its last runs took about 1,675 s (1,674 s at `27a66f3`). A timed
