@@ -35,6 +35,11 @@ the own checks. The top's first sign-off of that run failed one item only becaus
 the top's sign-off was run again on the same database. A clean `make signoff` at one commit
 that passes at both levels is still to be run.
 
+A clean `make signoff` at `2b8c945` (`runs/signoff_9.rst`) gave SIGNOFF PASS for the partition
+with the same figures, and the top's stages through its final database matched `signoff_8`.
+The top's sign-off and the own checks of that run did not end, so it gives no verdict for the
+top.
+
 Release 1.0 (`1ec7fe0`) took its figures from `signoff_7`, where the top failed on one pin's
 slew and the port budgets failed at SS. The figures below come from `signoff_8` unless a row
 names another run.
