@@ -430,3 +430,19 @@ level (``make pictures``).
      - 0
      - routing, DRC and LVS clean
      - 2,638 um2 of cells at the top
+   * - ``signoff_9``, ``acq_corr``
+     - ``make signoff`` from a clean checkout at ``2b8c945``; SIGNOFF PASS, figures as ``signoff_7``
+     - +16.8 ps
+     - 0 ps
+     - +7.0 ps (FF)
+     - 0
+     - routing, DRC and LVS clean; the router's 46 markers as before
+     - 7,094 um2
+   * - ``signoff_9``, ``acq_top``
+     - same run; stages through the final database as ``signoff_8``; sign-off not ended
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - not run
+     - not measured
