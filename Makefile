@@ -47,7 +47,7 @@ $(eval $(call hash_rule,acq_corr,place,$(common_place)))
 $(eval $(call hash_rule,acq_top,synth,$$(top_sources) flow/acq_top/config.mk $(common_synth),$(DONT_USE)))
 $(eval $(call hash_rule,acq_top,floorplan,constraints/acq_top.sdc constraints/acq_top_flow.sdc $(corr_views)/acq_corr.lef $(corr_views)/acq_corr_slow.lib $(corr_views)/acq_corr_fast.lib $(common_floorplan) flow/acq_top/pins.tcl flow/acq_top/macros.tcl flow/acq_top/pdn.tcl flow/acq_top/pdn_pll.tcl))
 $(eval $(call hash_rule,acq_top,place,$(common_place) flow/acq_top/global_place.tcl flow/acq_top/repair.tcl flow/acq_top/detail_place.tcl))
-$(eval $(call hash_rule,acq_corr,cts,constraints/acq_corr_flow.sdc $(common_cts)))
+$(eval $(call hash_rule,acq_corr,cts,constraints/acq_corr_flow.sdc $(common_cts) flow/acq_corr/clock_plan.tcl))
 $(eval $(call hash_rule,acq_top,cts,constraints/acq_top_flow.sdc $(common_cts) flow/acq_top/clock_trunk.tcl flow/acq_top/clock_plan.tcl flow/acq_top/global_route.tcl $(corr_views)/acq_corr_slow.latency))
 
 # Each stage runs the flow's own steps unconditionally, from the saved database of the

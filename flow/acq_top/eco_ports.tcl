@@ -27,6 +27,14 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
 
+# Port delays count from the register nearest the clock's mean arrival. The SDC written at the
+# tree stage keeps the register chosen there, while sign-off chooses it on the routed design,
+# and scan_in[18] then missed hold at sign-off by 2.8 ps with 8 ps of margin here
+# (runs/signoff_10.rst). The SDC is read again so that this round chooses on its extraction.
+set ::clock_tree_built 1
+read_sdc $::env(ACQ_SDC)
+set_propagated_clock [all_clocks]
+
 # The repairs estimate new nets from the global route, which must be running (a setup move
 # crashed in the router without it).
 source $::env(PLATFORM_DIR)/fastroute.tcl
