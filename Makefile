@@ -109,7 +109,7 @@ klayout -b -r flow/acq_top/partition_gds.py -rd partition=$(call results,acq_cor
 	  -rd platform="$(platform_gds)" -rd out=$(top_corr_gds)
 endef
 
-$(eval $(call stage_rules,acq_corr,eco))
+$(eval $(call stage_rules,acq_corr,power))
 $(eval $(call stage_rules,acq_top,eco_ports))
 
 # Timing ECO of each level on its routed database (flow/common/eco.tcl): design and timing
@@ -134,6 +134,22 @@ $(BUILD)/%/stamps/eco.done: $(BUILD)/%/stamps/route.done $(BUILD)/%/stamps/eco.h
 	$(if $(filter acq_top,$*),$(eco_second_round))
 	touch $@
 
+# Leakage recovery of the partition (flow/acq_corr/power.tcl): SLVT logic cells with slack to
+# spare become LVT on the routed database, judged on the ECO's extraction at both corners, in
+# steps of slack in ps. It starts from a copy of the ECO's result, so that it can run again alone.
+power_steps = POWER_SLACK_STEPS='150 100 70 50 35 25'
+$(eval $(call hash_rule,acq_corr,power,flow/acq_corr/power.tcl,$(eco_margins) $(power_steps)))
+.PHONY: acq_corr-power
+acq_corr-power: $(BUILD)/acq_corr/stamps/power.done
+$(BUILD)/acq_corr/stamps/power.done: $(BUILD)/acq_corr/stamps/eco.done $(BUILD)/acq_corr/stamps/power.hash
+	rm -f $(call results,acq_corr)/5_5_power.done
+	[ -f $(call results,acq_corr)/5_route_post_eco.odb ] && [ ! $(BUILD)/acq_corr/stamps/eco.done -nt $(call results,acq_corr)/5_route_post_eco.odb ] \
+	  || cp $(call results,acq_corr)/5_route.odb $(call results,acq_corr)/5_route_post_eco.odb
+	$(eco_margins) $(power_steps) POWER_SPEF=$(call results,acq_corr)/5_4_eco_after.spef \
+	  $(call orfs,acq_corr) run RUN_SCRIPT=$(CURDIR)/flow/acq_corr/power.tcl RUN_LOG_NAME_STEM=5_5_power
+	test -f $(call results,acq_corr)/5_5_power.done
+	touch $@
+
 # The top's first round met its margins by the global route's estimate, and its routed wires
 # then gave 9.6 ps less hold at an SRAM input, 7.7 ps less setup and two nets over the slew
 # limit (runs/signoff_6.rst). A second round repairs from the first round's extraction. It
@@ -153,21 +169,27 @@ endef
 
 # A third round of the top, from the second round's result and extraction. flow/acq_top/eco_ports.tcl
 # sizes up the drivers of nets still over the slew limit, repairs the top against the
-# partitions' port budgets at the slow corner and routes the changed nets.
+# partitions' port budgets at the slow and the fast corner and routes the changed nets.
 eco_round3 = $(call results,acq_top)/eco_round3
+# the partition's port budgets and mean latency at one corner, as port_budgets.tcl reads them
+define partition_budgets
+BUDGET_STEP=partition BUDGET_MODE=func BUDGET_CORNER=$(1) BUDGET_REPORTS=$(eco_round3)/budgets_$(1) \
+	  BUDGET_PARTITION_LIBS="$(call corr_libs,$(1))" BUDGET_PARTITION_SDC=constraints/acq_corr.sdc \
+	  BUDGET_PARTITION_NETLIST=$(call results,acq_corr)/6_final.v BUDGET_PARTITION_SPEF=$(call results,acq_corr)/6_final.spef \
+	  sta -no_splash -exit scripts/port_budgets.tcl > $(eco_round3)/budgets_$(1)/partition.log 2>&1 \
+	  || { tail -5 $(eco_round3)/budgets_$(1)/partition.log; exit 1; }
+endef
 $(eval $(call hash_rule,acq_top,eco_ports,flow/acq_top/eco_ports.tcl $(eco_scripts) scripts/port_budgets.tcl constraints/acq_corr.sdc,$(eco_margins)))
 .PHONY: acq_top-eco-ports
 acq_top-eco-ports: $(BUILD)/acq_top/stamps/eco_ports.done
 $(BUILD)/acq_top/stamps/eco_ports.done: $(BUILD)/acq_top/stamps/eco.done $(BUILD)/acq_top/stamps/eco_ports.hash
-	rm -rf $(eco_round3) && mkdir -p $(eco_round3)/budgets
-	BUDGET_STEP=partition BUDGET_MODE=func BUDGET_CORNER=slow BUDGET_REPORTS=$(eco_round3)/budgets \
-	  BUDGET_PARTITION_LIBS="$(call corr_libs,slow)" BUDGET_PARTITION_SDC=constraints/acq_corr.sdc \
-	  BUDGET_PARTITION_NETLIST=$(call results,acq_corr)/6_final.v BUDGET_PARTITION_SPEF=$(call results,acq_corr)/6_final.spef \
-	  sta -no_splash -exit scripts/port_budgets.tcl > $(eco_round3)/budgets/partition.log 2>&1 \
-	  || { tail -5 $(eco_round3)/budgets/partition.log; exit 1; }
+	rm -rf $(eco_round3) && mkdir -p $(eco_round3)/budgets_slow $(eco_round3)/budgets_fast
+	$(call partition_budgets,slow)
+	$(call partition_budgets,fast)
 	cp $(call results,acq_top)/5_route.odb $(eco_round3)/5_route_pre_eco.odb
 	cp $(call results,acq_top)/5_route.sdc $(eco_round3)/5_route.sdc
-	$(eco_margins) ECO_SPEF=$(call results,acq_top)/5_4_eco_round2.spef ECO_BUDGETS=$(eco_round3)/budgets/partition.tsv \
+	$(eco_margins) ECO_SPEF=$(call results,acq_top)/5_4_eco_round2.spef \
+	  ECO_BUDGETS_SLOW=$(eco_round3)/budgets_slow/partition.tsv ECO_BUDGETS_FAST=$(eco_round3)/budgets_fast/partition.tsv \
 	  $(call orfs,acq_top) RESULTS_DIR=$(eco_round3) run RUN_SCRIPT=$(CURDIR)/flow/acq_top/eco_ports.tcl RUN_LOG_NAME_STEM=5_4_eco_ports
 	test -f $(eco_round3)/5_4_eco.done
 	cp $(eco_round3)/5_route.odb $(call results,acq_top)/5_route.odb
@@ -278,13 +300,15 @@ acq_top-ci-early: acq_top-synth
 # Every level from its sources to GDS, then sign-off of the partition and the top and the
 # project's own checks. The top is built on the routed partition's views while the partition's
 # sign-off runs beside it; the top's sign-off reads the partition's, so it starts after both.
-# It takes hours and runs outside CI.
+# It takes hours and runs outside CI. A release run gives SIGNOFF_ARGS=--record, so that
+# sign-off writes its figures to runs/signoff.csv, which its record check compares with later.
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) acq_corr-final
 	$(MAKE) VIEW_STAGE=final acq_corr-views
 	status=0; mkdir -p $(BUILD)/logs; \
-	  signoff run signoff/acq_corr.toml -j 4 --out $(BUILD)/signoff/acq_corr > $(BUILD)/logs/signoff_acq_corr.log 2>&1 & corr=$$!; \
+	  signoff run signoff/acq_corr.toml -j 4 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/acq_corr > $(BUILD)/logs/signoff_acq_corr.log 2>&1 & corr=$$!; \
 	  $(MAKE) VIEW_STAGE=final acq_top-final || status=1; \
 	  wait $$corr || status=1; cat $(BUILD)/logs/signoff_acq_corr.log; \
 	  { st=0; $(MAKE) -k ownchecks || st=1; \
@@ -292,7 +316,7 @@ signoff:
 	    $(MAKE) SCAN_STAGE=6_final scan-shift-top || st=1; \
 	    $(MAKE) xstate || st=1; \
 	    $(MAKE) port-budgets || st=1; exit $$st; } > $(BUILD)/logs/ownchecks.log 2>&1 & own=$$!; \
-	  signoff run signoff/acq_top.toml -j 12 --out $(BUILD)/signoff/acq_top || status=1; \
+	  signoff run signoff/acq_top.toml -j 12 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/acq_top || status=1; \
 	  wait $$own || status=1; cat $(BUILD)/logs/ownchecks.log; \
 	  exit $$status
 

@@ -57,11 +57,17 @@ def judge(corner, path):
     skew = latest[0] - earliest[0]
 
     levels = {}
-    for latency, pin in latencies:
+    for (latency, pin), (_, master, _, _) in zip(latencies, sinks):
         levels.setdefault(level(pin), []).append(latency)
+        kind = "SRAM" if master.startswith("fakeram") else "registers"
+        levels.setdefault(f"{level(pin)} {kind}", []).append((latency, pin))
     for name in sorted(levels):
         values = levels[name]
-        print(f"  {corner} {name}: {len(values)} pins, {min(values):.1f} to {max(values):.1f} ps")
+        if isinstance(values[0], tuple):
+            low, high = min(values), max(values)
+            print(f"    {corner} {name}: {len(values)} pins, {low[0]:.1f} at {low[1]} to {high[0]:.1f} at {high[1]}")
+        else:
+            print(f"  {corner} {name}: {len(values)} pins, {min(values):.1f} to {max(values):.1f} ps")
     spread = max(late for _, _, _, late in sinks) - min(early for _, _, early, _ in sinks)
     print(f"  {corner}: {spread:.1f} ps from the earliest early to the latest late arrival, derates included")
 
@@ -72,7 +78,8 @@ def judge(corner, path):
         passed = False
     else:
         print("PASS " + line)
-    line = f"skew {corner}: {skew:.1f} ps ({earliest[0]:.1f} to {latest[0]:.1f} ps), limit {SKEW_LIMIT_PS:.0f} ps"
+    line = (f"skew {corner}: {skew:.1f} ps ({earliest[0]:.1f} ps at {earliest[1]} to {latest[0]:.1f} ps), "
+            f"limit {SKEW_LIMIT_PS:.0f} ps")
     if skew > SKEW_LIMIT_PS:
         print("FAIL " + line)
         passed = False
