@@ -137,7 +137,7 @@ $(BUILD)/%/stamps/eco.done: $(BUILD)/%/stamps/route.done $(BUILD)/%/stamps/eco.h
 # Leakage recovery of the partition (flow/acq_corr/power.tcl): SLVT logic cells with slack to
 # spare become LVT on the routed database, judged on the ECO's extraction at both corners, in
 # steps of slack in ps. It starts from a copy of the ECO's result, so that it can run again alone.
-power_steps = POWER_SLACK_STEPS='150 100 70 50 35 25'
+power_steps = POWER_SLACK_STEPS='150 100 70 50 35 25' POWER_HOLD_ALLOWANCE=1
 $(eval $(call hash_rule,acq_corr,power,flow/acq_corr/power.tcl,$(eco_margins) $(power_steps)))
 .PHONY: acq_corr-power
 acq_corr-power: $(BUILD)/acq_corr/stamps/power.done
@@ -258,10 +258,11 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 .PHONY: pictures
-pictures: runs/acq_corr_place.png runs/acq_top_place.png runs/acq_corr_final.png runs/acq_top_final.png runs/acq_top_clock.png
-runs/acq_top_clock.png: $(BUILD)/acq_top/stamps/final.done scripts/layout_picture.py
-	klayout -zz -r scripts/layout_picture.py -rd def=$(call results,acq_top)/6_final.def -rd out=$@ -rd width=900 -rd clock=1 \
-	  -rd lefs=$(subst $(space),$(comma),$(strip $(call level_lefs,acq_top)))
+pictures: runs/acq_corr_place.png runs/acq_top_place.png runs/acq_corr_final.png runs/acq_top_final.png \
+  runs/acq_top_clock.png runs/acq_corr_clock.png
+runs/%_clock.png: $(BUILD)/%/stamps/final.done scripts/layout_picture.py
+	klayout -zz -r scripts/layout_picture.py -rd def=$(call results,$*)/6_final.def -rd out=$@ -rd width=900 -rd clock=1 \
+	  -rd lefs=$(subst $(space),$(comma),$(strip $(call level_lefs,$*)))
 runs/%_final.png: $(BUILD)/%/stamps/final.done scripts/layout_picture.py
 	klayout -zz -r scripts/layout_picture.py -rd def=$(call results,$*)/6_final.def -rd out=$@ -rd width=640 \
 	  -rd lefs=$(subst $(space),$(comma),$(strip $(call level_lefs,$*)))

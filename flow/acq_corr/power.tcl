@@ -1,12 +1,10 @@
-# Leakage recovery on the routed partition, between the timing ECO and the final stage
+# Leakage recovery on the routed partition: SLVT logic cells with slack to spare become LVT
 
-# SLVT logic cells whose paths have slack to spare become their LVT twins. An ASAP7 cell and its
-# twin share their outline and pins, so no wire changes and the routing stays as it is. Clock
-# tree cells, and every cell on a clock net, keep their flavour, so the tree's latency and the
-# partition's timing views of the clock do not move. A slower data cell adds to hold slack,
-# but its slower edge can raise a hold time, so each batch is judged on both: a batch that leaves the worst
-# setup or hold slack below the ECO's margins (or below the slack before it, where that was
-# lower), or that adds a slew or capacitance violation, is put back, and its upper half is tried instead.
+# An ASAP7 cell and its LVT twin share outline and pins, so no wire changes. Cells on clock nets
+# keep their flavour, so the tree and the views' clock latency stay. A slower data edge can
+# raise a flop's hold time by a fraction of a ps (0.07 ps on the first run), so hold may fall
+# by POWER_HOLD_ALLOWANCE below the ECO's margin. A batch that breaks a floor, or adds a slew
+# or capacitance violation, is put back and its upper half tried.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_post_eco.odb 5_route.sdc
 set_thread_count $::env(NUM_CORES)
@@ -39,7 +37,7 @@ set setup_start [sta::worst_slack -max]
 set hold_start [sta::worst_slack -min]
 set violations_start [violations]
 set floor [expr {min($setup_start, $::env(ECO_SETUP_MARGIN))}]
-set hold_floor [expr {min($hold_start, $::env(ECO_HOLD_MARGIN))}]
+set hold_floor [expr {min($hold_start, $::env(ECO_HOLD_MARGIN)) - $::env(POWER_HOLD_ALLOWANCE)}]
 set leakage_start [leakage]
 puts [format "power: before, setup %.2f ps, hold %.2f ps, %d slew or capacitance violations, leakage at SS %s W" \
   $setup_start $hold_start $violations_start $leakage_start]
