@@ -273,6 +273,30 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 budget_slacks $assigned after
 
+# Hold endpoints left short by the repair get a buffer on their own pin
+# On signoff_11 the repair left wd_in[214] of a snapshot SRAM 0.56 ps short at FF in every round:
+# its driver also feeds the other two SRAMs, where a buffer at the driver is not wanted.
+set index 0
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 20 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  set name [get_full_name $pin]
+  set slack [get_property $path slack]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} {
+    puts "eco: hold endpoint $name is no instance pin, left for sign-off"
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+  puts [format "eco: eco_hold_%d on %s, hold %.2f ps before, %.2f ps after" $index $name $slack \
+    [get_property [get_pins $name] slack_min]]
+  incr index
+}
+puts [format "eco: %d hold buffers on endpoint pins, worst setup %.2f ps, worst hold %.2f ps" $index \
+  [sta::worst_slack -max] [sta::worst_slack -min]]
+
 # Legalize the new and resized cells around the others, which stay where they are.
 set locked {}
 foreach inst [$block getInsts] {
