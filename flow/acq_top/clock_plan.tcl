@@ -283,9 +283,12 @@ set pin_arrival [mean_arrival $pins]
 # higher up its tree has its earliest pin about 35 ps before its mean, and 21 ps after the
 # mean put the window at 424.2 to 546.3 ps at SS (runs/signoff_10.rst): a partition SRAM pin
 # first, a top SRAM last. Aimed at its earliest pin, the spine moves about 31 ps earlier, the
-# middle of the shifts that keep both corners under 100 ps on that build's spreads.
+# middle of the shifts that keep both corners under 100 ps on that build's spreads. With an aim
+# of 25 ps, signoff_11 routed the spine 67 ps after the earliest pin and its latest sink (a gated
+# branch) 104 ps after it at SS, while FF stayed at 73.5 ps with top sinks at both ends, so the
+# aim is 12 ps earlier.
 set routed_bias 41.0
-set aim_after_earliest 25.0
+set aim_after_earliest 13.0
 set target [expr {$pin_arrival + $partition_earliest + $aim_after_earliest + $routed_bias}]
 puts [format "clock_plan: spine aimed %.1f ps after the partitions' mean, %.1f ps after their earliest pin, before routing's %.1f ps" \
   [expr {$partition_earliest + $aim_after_earliest - $partition_latency}] $aim_after_earliest $routed_bias]
