@@ -135,3 +135,100 @@ Second review
      - The FIFO clear is a handshake: the reset side holds its clear request until the other side
        confirms that its pointer is cleared.
      - Bench run ``resets`` and the capture unit bench.
+
+Clock plan of release 2.1
+-------------------------
+
+The changed clock plan (the partition's SRAM taps through small buffers, scan chains by clock
+leaf, and the top's spine aimed from the partition's earliest clock pin) was reviewed by one
+reviewer who had only the requirements and the specification, working the earliest and latest
+sink at each corner, a spine-to-partition path in each placement and the scan ports. With the
+segment budgets, the earliest sink at SS is a partition SRAM at 290 + 200 - 35 = 455 ps, the
+spine's mean is at 480 ps, the top's sinks run from 473 to 546 ps, and the skew comes to 91 ps.
+Input setup at the far placement passes by about 115 ps, and the shift-mode scan budgets keep
+more than 1,600 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The earliest spine register launches at 473 ps, 17 ps before the partition's mean. With
+       30 ps of OCV and 8 ps of hold uncertainty, a short broadcast path from a pair register
+       keeps +5 ps at SS and about -11 ps at FF (an estimate), against the input minimum of 0 ps.
+     - serious
+     - The top's third ECO round now replaces the partition views' port arcs by the budgets at
+       FF as well as SS, each counted from the partition's mean at that corner, and repairs the
+       misses. The budget itself stays, so the top pays for the early launch.
+     - ``make port-budgets`` at both corners and modes in all four placements, and flat timing
+       at FF in ``func`` (``signoff_11``).
+   * - C2
+     - The 70 ps output hold was derived from the skew limit. The latest top capture at the
+       partition's mean plus 56 ps, with 33.8 ps of OCV and 8 ps of uncertainty, needs 97.8 ps,
+       and the 70 ps plus 30 ps of wire leave about 2 ps at ``u_corr1`` and ``u_corr3``.
+     - serious
+     - No change of the budget. The top's capture now stands earlier against the partitions
+       than with release 2.0, which adds to this margin, and the top's sign-off times the
+       real paths with the partitions' views.
+     - The top's sign-off hold at both corners and ``make port-budgets`` on the result and
+       status outputs (``signoff_11``).
+   * - C3
+     - Result capture at the top moves 17 ps before the partition's mean, and with 30 ps of OCV
+       a far result register keeps about 29 ps of the 376 ps output budget for its setup (an
+       estimate).
+     - serious
+     - No change of the budget. The output maximum is timed at the top with the partitions'
+       views and repaired there.
+     - The top's sign-off setup and flat timing at SS from ``u_corr0`` and ``u_corr2``
+       outputs (``signoff_11``).
+   * - C4
+     - The specification gave the partition clock pins at 265 to 300 ps on release 2.0, which
+       reads as a spread between the four legs that contradicts four equal legs, and an aim at
+       their mean would then add the spread to the skew.
+     - serious
+     - The figures are the early and late arrival of one pin under the 5 % derates (265.2 and
+       300.4 ps at ``u_corr1`` on ``signoff_8``), and the specification now says so. The plan
+       aims at the mean of the four pins, and the skew check reports each partition's own
+       range at both corners, so a long leg would show there.
+     - ``clock_tree.py`` per level at SS and FF (``signoff_11``).
+   * - C5
+     - The latency budget had no FF column and the aim reads only the slow window, while the
+       top's earliest sinks set the window at FF.
+     - serious
+     - The partition now writes its window at FF too. The measured FF figures of the release
+       run are given beside the budget.
+     - ``clock_tree.py`` at FF (``signoff_11``).
+   * - C6
+     - The 41 ps routing correction was measured once, on the old partition and aim, and the
+       aim leaves only 9 ps of skew margin.
+     - serious
+     - The release run measures the routed spine against the partitions' earliest pin again,
+       and the record gives the offset.
+     - ``clock_tree.py`` ranges by level and pin kind (``signoff_11``).
+   * - C7
+     - The OCV figures were wrong: the spine side is about 300 ps (30.5 ps of OCV), release
+       2.0's sides about 310 and 330 ps (32 ps), and the unshared SRAM branch in the partition
+       115 to 155 ps (6 to 8 ps).
+     - minor
+     - The specification's clock plan gives the corrected figures.
+     - Flat timing of the engine's SRAM paths at SS and FF (``signoff_11``).
+   * - C8
+     - The specification gives no budget or reference for the top's ``scan_in`` pins in
+       ``func``, and no minimum for ``scan_out``.
+     - minor
+     - Open in the specification. The top's SDC holds these budgets and the top's sign-off and
+       flat timing time them.
+     - Flat timing in ``func`` and ``shift`` at SS and FF from ``scan_in`` and to ``scan_out``
+       (``signoff_11``).
+   * - C9
+     - The earliest sink is now an SRAM clock pin, and the SRAMs have only a typical view, so
+       the skew rests partly on an estimate.
+     - minor
+     - The skew figure is marked as resting on the SRAMs' typical pin capacitance wherever an
+       SRAM pin sets an end of the window.
+     - The release record names the pin at each end of the window (``signoff_11``).

@@ -478,3 +478,19 @@ level (``make pictures``).
      - 0
      - routing clean; DRC not ended
      - not recorded
+   * - ``signoff_11``, ``acq_corr``
+     - ``make signoff`` from an empty ``build/`` at ``b620d75`` with ``corr_route_6``'s clock plan and a leakage stage, resumed at ``c2a493d`` from the partition's leakage stage; SIGNOFF PASS
+     - +5.6 ps
+     - 0 ps
+     - +7.35 ps (FF)
+     - 0
+     - routing, DRC and LVS clean; 0 router markers after the ECO
+     - 7,014 um2
+   * - ``signoff_11``, ``acq_top``
+     - same build, spine aimed 25 ps after the partitions' earliest clock pin; top sign-off fails hold at one snapshot SRAM pin at FF, own check fails skew at SS (103.8 ps); stopped during the top's sign-off
+     - +5.6 ps (flat)
+     - 0 ps
+     - -0.56 ps (FF)
+     - 0
+     - LVS clean; DRC not ended
+     - not recorded

@@ -30,20 +30,38 @@ delay and skew across both levels, the partition port budgets, scan shift, the f
 simulation, SLVT share, utilization and channels. The run stopped with its session during the
 top's sign-off. `make signoff` was then run again on the same build at `c65764f`, whose
 changes since `2b8c945` are CI targets and documents only, so no stage ran again and only the
-two sign-off runs and the own checks ran. Every figure equals that of `signoff_8`, an
-incremental run at `569be89`. `make handoff` on this build passes its GDS check.
+two sign-off runs and the own checks ran. `make handoff` on that build passes its GDS check.
+Release 2.0 is commit `7c17fe4`, and the table below gives its figures.
 
-Release 2.0 (`7c17fe4`) takes its figures from `signoff_9`, and the flow at the current
-commit is that of release 2.0. Since then only CI targets, documents and a diagnostic script
-have changed. Two changes of the partition's clock plan were tried and taken out again: SRAM
-clock taps moved up the tree (`runs/corr_route_5.rst`), which missed setup after its ECO, and
-SRAM taps through small buffers with scan chains ordered by clock leaf
-(`runs/corr_route_6.rst`), which passed the partition's sign-off but failed skew across both
-levels and one hold path at the top in a clean `make signoff` (`runs/signoff_10.rst`). Release
-1.0 (`1ec7fe0`) took its figures from `signoff_7`, where the top failed on one pin's slew and
-the port budgets failed at SS. The figures below come from `signoff_9` unless a row names another run.
+**Release 2.1 is not signed off yet.** The flow at the current commit is that of the 2.1
+candidate, not that of release 2.0: the partition feeds its SRAM clock buffers through a BUFx4
+at a higher tap and orders its scan chains by clock leaf (`flow/acq_corr/clock_plan.tcl`),
+swaps SLVT logic cells with slack to spare to LVT after its ECO (`flow/acq_corr/power.tcl`),
+and writes its clock latency window into its views. The top aims its spine by that window, and
+its third ECO round repairs the port budgets at FF as well as SS and buffers any hold endpoint
+that the repair leaves short. Release 2.0 stays buildable from `7c17fe4`.
 
-Figures below name their run. The RTL is frozen at `52a5431`, with one change since: the
+| Figure (release 2.1 job) | Release 2.0 (`signoff_9`) | 2.1 candidate | From | Status |
+|---|---|---|---|---|
+| Partition hold buffers, tree stage + global route + ECO | 1,878 + 193 + 6 | 961 + 10 + 2 (973) | `signoff_11` | met (at most 1,000) |
+| Partition router markers after the ECO | 46 | 0 | `signoff_11` | met |
+| Partition cell area (sign-off) | 7,093.8 um2 | 7,013.6 um2 | `signoff_11` | met |
+| Partition power (sign-off), internal, switching, leakage | 54.333 mW | 54.250 mW; 27.335, 1.740, 1.175 mW | `signoff_11` | met |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks) | `signoff_11` | met |
+| Top hold buffers, tree stage + global route | 2,380 + 131 | 1,707 + 73 | `signoff_11` | reported, below 2.0 |
+| Skew across both levels, SS and FF | 90.2, 89.5 ps | 103.8, 73.5 ps (spine aimed 25 ps after the partitions' earliest pin) | `signoff_11` | open |
+| Insertion from the PLL pin, SS | 570.2 ps | 558.5 ps | `signoff_11` | met |
+| Top sign-off | SIGNOFF PASS | hold at FF -0.56 ps at one snapshot SRAM pin | `signoff_11` | open |
+
+Three attempts at the top's balance to the new partition have been made. `signoff_10`
+(`runs/signoff_10.rst`) balanced the spine to the partition's mean as before and gave 122.1 ps
+of skew at SS. `signoff_11` (`runs/signoff_11.rst`) aimed it 25 ps after the partition's
+earliest clock pin: 103.8 ps at SS and 73.5 ps at FF, and one hold endpoint at FF 0.56 ps short
+in the top's sign-off. `signoff_12` (`runs/signoff_12.rst`) aims 13 ps after that pin and
+buffers hold endpoints left short in the third ECO round. It runs on the build of
+`signoff_11` from the top's tree stage, so it is not a clean run of one commit either.
+
+The table below gives release 2.0's figures, each with its run. The RTL is frozen at `52a5431`, with one change since: the
 partitions' unread `st_idle` output was removed (commit `29f6697`).
 
 | Target | Requirement | Measured | From | Status |
@@ -79,9 +97,18 @@ commit that passes at both levels. `signoff/pending` is empty.
 
 Open, and weaknesses found along the way:
 
-- The third ECO round gives the partitions' ports their budgets by assigned delays and checks
-  at the slow corner only, since the fast corner passed. A fast-corner miss of a budget would
-  not be repaired there, though the own check would still report it.
+- The 2.1 candidate is not signed off (see above). Its partition passes sign-off, and its top
+  has missed the skew across both levels and one hold item in two attempts. A third,
+  `signoff_12`, is described in its record.
+- The partition's leakage stage judges each batch against the ECO's margins, less 1 ps of hold,
+  because a slower data edge raised one flop's hold time by 0.07 ps. It took the partition from
+  54.358 mW (`signoff_10`, the same partition without the stage) to 54.250 mW, 0.083 mW below
+  release 2.0.
+- The top's clock plan aims by the placement estimate and a routing correction measured on
+  earlier builds (41 ps on `top_route_6`, while on `signoff_11` the routed spine came out about
+  30 ps later than that correction predicted). The aim is therefore a
+  measured constant, not a derived one, and a change of either level can move the routed
+  window by 10 ps or more.
 - A run of the shared ECO script on the third round's edited database stopped with RSZ-0074 on
   a net that the round had not touched. The cause was not traced; the round does its own
   repair and hands its changed nets to the routing steps that both ECO scripts share
@@ -89,35 +116,17 @@ Open, and weaknesses found along the way:
 - The second mutant draw (`--seed 2`) of the partition stays at 25 of 30 over all modules,
   under the bar, with its survivors explained in the specification. The partition testbench
   catches three more control mutants of that draw.
-- The partition's tree stage inserted 1,878 hold buffers on `signoff_9` and its global route
-  193 more. Before repair, 296 of its hold misses were at SRAM inputs, because the SRAM clock
-  pins arrived 20 to 80 ps after the registers' mean, and 94 at scan inputs, because chains
-  stitched by location change clock leaf at nearly every flop (`runs/corr_route_6.rst`).
-  Feeding each SRAM clock buffer through a small buffer at a higher tap and ordering each
-  chain leaf by leaf brought this to 961, 10 and 2 in the ECO, with setup +5.1 ps and no
-  router marker, and the partition passed its sign-off. In the clean `make signoff` that
-  followed (`signoff_10`) the skew across both levels came to 122.1 ps at SS against 100 ps,
-  and flat timing and the top's sign-off missed hold at `scan_in[18]` (-37.4 ps flat, -2.8 ps
-  at the top), so the change was taken out. Before it is used again, the top's tree must be
-  balanced to the partition's earliest clock pin as well as its mean latency.
-- The top's ECO rounds count port delays from the register that the tree stage chose as
-  nearest the clock's mean arrival, because the SDC that the flow writes keeps it, while
-  sign-off chooses again on the routed design. On `signoff_10` this left `scan_in[18]` 2.8 ps
-  short of hold at sign-off with 8 ps of margin in the flow. On `signoff_9` it did no harm. A
-  fix that reads the flow SDC again in the third round was run on that build: the top's
-  sign-off then passed `slack`, and flat hold at that input improved to -12.4 ps. It was taken
-  out with the partition's change, since it alters the signed-off top.
 - The partition is twice its planned size, because the two butterflies' multipliers and the
   16-lane ingest are larger than the plan assumed. Nothing was cut or added to change that.
-- CI aims at 20 minutes and its last run took 1,656 s. In clones of this repository,
-  `.ci/run` took 1,728 s before the steps after placement ran side by side, and 1,359 s at
-  `95a381b`, both beside other work. On a newly started machine with nothing else running, a
-  clone at `d736ef0` took 816 s, of which the partition's synthesis, floorplan and placement
-  took 703 s. So CI meets its aim on an idle machine of this kind, and the time of a real CI
-  run depends on the machine it gets. No check that CI must run was dropped.
-- The last clean `make signoff` (`signoff_7`) took 5 h 43 min on this machine: the partition 2 h 6 min
-  to its final views, the top 2 h 27 min from synthesis beside the partition's sign-off, and
-  the top's sign-off about 67 min, DRC included, beside the own checks.
+- CI aims at 20 minutes and its last run took 720 s. In clones of this repository, `.ci/run`
+  took 1,728 s before the steps after placement ran side by side, and 1,359 s at `95a381b`,
+  both beside other work. On a newly started machine with nothing else running, a clone at
+  `d736ef0` took 816 s, of which the partition's synthesis, floorplan and placement took
+  703 s. So the time of a real CI run depends on the machine it gets. No check that CI must run
+  was dropped.
+- A clean `make signoff` takes about 3 h 15 min on a newly started machine of this kind: the
+  partition about 1 h to its views, the top about 1 h 10 min beside the partition's sign-off,
+  and the top's sign-off about 1 h beside the own checks (`signoff_10`, `signoff_11`).
 
 ## Tools
 
@@ -142,10 +151,11 @@ Other targets:
 |---|---|
 | `make acq_corr-place`, `make acq_top-place` | place a level |
 | `make acq_corr-final`, `make acq_top-final` | take a level to GDS through its ECO stage |
+| `make acq_corr-power` | the partition's leakage recovery on its routed database (`flow/acq_corr/power.tcl`) |
 | `make acq_corr-eco`, `make acq_top-eco` | a level's timing ECO on its routed database (`flow/common/eco.tcl`) |
 | `make acq_top-eco-ports` | the top's third ECO round: slew resize and repair to the partitions' port budgets (`flow/acq_top/eco_ports.tcl`) |
 | `make VIEW_STAGE=final acq_corr-views` | the partition's timing views and abstract, one corner a session (`place`, `cts` or `grt` while it is not yet routed) |
-| `make signoff` | every level from its sources to GDS, then `signoff run` on both levels and all own checks (hours, outside CI) |
+| `make signoff` | every level from its sources to GDS, then `signoff run` on both levels and all own checks (hours, outside CI); `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
 | `make ownchecks` | flat timing, insertion delay and skew, SLVT share, utilization and channels |
 | `make SCAN_STAGE=6_final scan-shift-corr scan-shift-top` | scan shift simulation through every chain of the routed netlists (the placed ones by default) |
 | `make xstate` | four-state simulation of both levels under Icarus |
