@@ -13,13 +13,16 @@ are in `doc/design_review.rst`.
 
 ![Placed top level with its clock tree](runs/acq_top_clock.png)
 
-The routed top (`signoff_8`, whose layout `signoff_9` built again with the same figures): the
-four partitions above and below the spine, the three snapshot SRAMs and the result table in the
-spine, the PLL with its keep-out in the lower-left corner. In red, the clock tree is drawn as straight lines from each clock driver to the buffers
-and gates it drives: the trunk from the bypass mux up the west column to the spine centre, the
-legs from their root south of the middle SRAM to the four partition clock pins, the delay line
-and the spine's own tree. `runs/acq_top_final.png` shows the routed top and
-`runs/acq_top_place.png` and `runs/acq_corr_place.png` the placed cells of each level.
+The routed top of the 2.1 candidate (`signoff_11`): the four partitions above and below the
+spine, the three snapshot SRAMs and the result table in the spine, and the PLL in the lower-left
+corner, as outlines. The clock tree is drawn as straight lines from each clock driver to the
+buffers, gates and macros it drives (a line to a macro ends at its origin corner, not at its
+clock pin): the trunk from the bypass mux up the west column to the spine centre, the legs to
+the four partition clock pins, the delay line and the spine's own tree. SRAM branches are blue.
+`runs/acq_corr_clock.png` shows the partition's tree in the same way, with its SRAM clock
+buffers fed from higher taps, and `runs/acq_corr_final.png` the routed partition.
+`runs/acq_top_final.png` (release 2.0) and `runs/acq_top_place.png` and
+`runs/acq_corr_place.png` show the cells of each level.
 
 ## Status
 
