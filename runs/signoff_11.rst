@@ -137,5 +137,24 @@ Skew across both levels, SS and FF          90.2, 89.5 ps       103.8, 73.5 ps
 Insertion, SS                               570.2 ps            558.5 ps
 ==========================================  ==================  ==========================
 
-Release 2.0's partition power split was measured on a rebuild of its flow, see
-``runs/signoff_12.rst``.
+Release 2.0's split of the partition's power was not recorded with ``signoff_9``. Its flow
+(``7c17fe4``) was therefore run again on this machine from the same placement (the stages
+through placement are the same in both flows), with its later stages on four threads, and
+``signoff run --only power`` gave 54.333 mW, the figure of ``signoff_9`` to the last digit. The
+tree stage inserted 1,878 hold buffers and global route 193, and the router left 46 markers
+after the ECO, as on ``signoff_9``.
+
+===================  =================  ==================
+Power (sign-off)     Release 2.0        ``signoff_11``
+===================  =================  ==================
+Total                54.333 mW          54.250 mW
+Internal             27.367 mW          27.335 mW
+Switching            1.703 mW           1.740 mW
+Leakage              1.262 mW           1.175 mW
+Clock network        2.931 mW           2.978 mW
+===================  =================  ==================
+
+The new clock plan costs 0.047 mW in the clock network (the SRAM taps' BUFx4 and their wires),
+and the scan chains ordered by clock leaf 0.037 mW of switching. Before the leakage stage the
+partition stood 0.025 mW above release 2.0 (``signoff_10``). The stage's 6,892 swaps took
+0.087 mW of leakage off.

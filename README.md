@@ -49,7 +49,7 @@ that the repair leaves short. Release 2.0 stays buildable from `7c17fe4`.
 | Partition hold buffers, tree stage + global route + ECO | 1,878 + 193 + 6 | 961 + 10 + 2 (973) | `signoff_11` | met (at most 1,000) |
 | Partition router markers after the ECO | 46 | 0 | `signoff_11` | met |
 | Partition cell area (sign-off) | 7,093.8 um2 | 7,013.6 um2 | `signoff_11` | met |
-| Partition power (sign-off), internal, switching, leakage | 54.333 mW | 54.250 mW; 27.335, 1.740, 1.175 mW | `signoff_11` | met |
+| Partition power (sign-off): total, internal, switching, leakage | 54.333; 27.367, 1.703, 1.262 mW (rebuilt, see `signoff_11`) | 54.250; 27.335, 1.740, 1.175 mW | `signoff_11` | met |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks) | `signoff_11` | met |
 | Top hold buffers, tree stage + global route | 2,380 + 131 | 1,707 + 73 | `signoff_11` | reported, below 2.0 |
 | Skew across both levels, SS and FF | 90.2, 89.5 ps | 103.8, 73.5 ps (spine aimed 25 ps after the partitions' earliest pin) | `signoff_11` | open |
