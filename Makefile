@@ -47,7 +47,7 @@ $(eval $(call hash_rule,acq_corr,place,$(common_place)))
 $(eval $(call hash_rule,acq_top,synth,$$(top_sources) flow/acq_top/config.mk $(common_synth),$(DONT_USE)))
 $(eval $(call hash_rule,acq_top,floorplan,constraints/acq_top.sdc constraints/acq_top_flow.sdc $(corr_views)/acq_corr.lef $(corr_views)/acq_corr_slow.lib $(corr_views)/acq_corr_fast.lib $(common_floorplan) flow/acq_top/pins.tcl flow/acq_top/macros.tcl flow/acq_top/pdn.tcl flow/acq_top/pdn_pll.tcl))
 $(eval $(call hash_rule,acq_top,place,$(common_place) flow/acq_top/global_place.tcl flow/acq_top/repair.tcl flow/acq_top/detail_place.tcl))
-$(eval $(call hash_rule,acq_corr,cts,constraints/acq_corr_flow.sdc $(common_cts) flow/acq_corr/clock_plan.tcl))
+$(eval $(call hash_rule,acq_corr,cts,constraints/acq_corr_flow.sdc $(common_cts)))
 $(eval $(call hash_rule,acq_top,cts,constraints/acq_top_flow.sdc $(common_cts) flow/acq_top/clock_trunk.tcl flow/acq_top/clock_plan.tcl flow/acq_top/global_route.tcl $(corr_views)/acq_corr_slow.latency))
 
 # Each stage runs the flow's own steps unconditionally, from the saved database of the
@@ -109,7 +109,7 @@ klayout -b -r flow/acq_top/partition_gds.py -rd partition=$(call results,acq_cor
 	  -rd platform="$(platform_gds)" -rd out=$(top_corr_gds)
 endef
 
-$(eval $(call stage_rules,acq_corr,power))
+$(eval $(call stage_rules,acq_corr,eco))
 $(eval $(call stage_rules,acq_top,eco_ports))
 
 # Timing ECO of each level on its routed database (flow/common/eco.tcl): design and timing
@@ -134,22 +134,6 @@ $(BUILD)/%/stamps/eco.done: $(BUILD)/%/stamps/route.done $(BUILD)/%/stamps/eco.h
 	$(if $(filter acq_top,$*),$(eco_second_round))
 	touch $@
 
-# Leakage recovery of the partition (flow/acq_corr/power.tcl): SLVT logic cells with slack to
-# spare become LVT on the routed database, judged on the ECO's extraction at both corners, in
-# steps of slack in ps. It starts from a copy of the ECO's result, so that it can run again alone.
-power_steps = POWER_SLACK_STEPS='150 100 70 50 35 25' POWER_HOLD_ALLOWANCE=1
-$(eval $(call hash_rule,acq_corr,power,flow/acq_corr/power.tcl,$(eco_margins) $(power_steps)))
-.PHONY: acq_corr-power
-acq_corr-power: $(BUILD)/acq_corr/stamps/power.done
-$(BUILD)/acq_corr/stamps/power.done: $(BUILD)/acq_corr/stamps/eco.done $(BUILD)/acq_corr/stamps/power.hash
-	rm -f $(call results,acq_corr)/5_5_power.done
-	[ -f $(call results,acq_corr)/5_route_post_eco.odb ] && [ ! $(BUILD)/acq_corr/stamps/eco.done -nt $(call results,acq_corr)/5_route_post_eco.odb ] \
-	  || cp $(call results,acq_corr)/5_route.odb $(call results,acq_corr)/5_route_post_eco.odb
-	$(eco_margins) $(power_steps) POWER_SPEF=$(call results,acq_corr)/5_4_eco_after.spef \
-	  $(call orfs,acq_corr) run RUN_SCRIPT=$(CURDIR)/flow/acq_corr/power.tcl RUN_LOG_NAME_STEM=5_5_power
-	test -f $(call results,acq_corr)/5_5_power.done
-	touch $@
-
 # The top's first round met its margins by the global route's estimate, and its routed wires
 # then gave 9.6 ps less hold at an SRAM input, 7.7 ps less setup and two nets over the slew
 # limit (runs/signoff_6.rst). A second round repairs from the first round's extraction. It
@@ -169,27 +153,21 @@ endef
 
 # A third round of the top, from the second round's result and extraction. flow/acq_top/eco_ports.tcl
 # sizes up the drivers of nets still over the slew limit, repairs the top against the
-# partitions' port budgets at the slow and the fast corner and routes the changed nets.
+# partitions' port budgets at the slow corner and routes the changed nets.
 eco_round3 = $(call results,acq_top)/eco_round3
-# the partition's port budgets and mean latency at one corner, as port_budgets.tcl reads them
-define partition_budgets
-BUDGET_STEP=partition BUDGET_MODE=func BUDGET_CORNER=$(1) BUDGET_REPORTS=$(eco_round3)/budgets_$(1) \
-	  BUDGET_PARTITION_LIBS="$(call corr_libs,$(1))" BUDGET_PARTITION_SDC=constraints/acq_corr.sdc \
-	  BUDGET_PARTITION_NETLIST=$(call results,acq_corr)/6_final.v BUDGET_PARTITION_SPEF=$(call results,acq_corr)/6_final.spef \
-	  sta -no_splash -exit scripts/port_budgets.tcl > $(eco_round3)/budgets_$(1)/partition.log 2>&1 \
-	  || { tail -5 $(eco_round3)/budgets_$(1)/partition.log; exit 1; }
-endef
 $(eval $(call hash_rule,acq_top,eco_ports,flow/acq_top/eco_ports.tcl $(eco_scripts) scripts/port_budgets.tcl constraints/acq_corr.sdc,$(eco_margins)))
 .PHONY: acq_top-eco-ports
 acq_top-eco-ports: $(BUILD)/acq_top/stamps/eco_ports.done
 $(BUILD)/acq_top/stamps/eco_ports.done: $(BUILD)/acq_top/stamps/eco.done $(BUILD)/acq_top/stamps/eco_ports.hash
-	rm -rf $(eco_round3) && mkdir -p $(eco_round3)/budgets_slow $(eco_round3)/budgets_fast
-	$(call partition_budgets,slow)
-	$(call partition_budgets,fast)
+	rm -rf $(eco_round3) && mkdir -p $(eco_round3)/budgets
+	BUDGET_STEP=partition BUDGET_MODE=func BUDGET_CORNER=slow BUDGET_REPORTS=$(eco_round3)/budgets \
+	  BUDGET_PARTITION_LIBS="$(call corr_libs,slow)" BUDGET_PARTITION_SDC=constraints/acq_corr.sdc \
+	  BUDGET_PARTITION_NETLIST=$(call results,acq_corr)/6_final.v BUDGET_PARTITION_SPEF=$(call results,acq_corr)/6_final.spef \
+	  sta -no_splash -exit scripts/port_budgets.tcl > $(eco_round3)/budgets/partition.log 2>&1 \
+	  || { tail -5 $(eco_round3)/budgets/partition.log; exit 1; }
 	cp $(call results,acq_top)/5_route.odb $(eco_round3)/5_route_pre_eco.odb
 	cp $(call results,acq_top)/5_route.sdc $(eco_round3)/5_route.sdc
-	$(eco_margins) ECO_SPEF=$(call results,acq_top)/5_4_eco_round2.spef \
-	  ECO_BUDGETS_SLOW=$(eco_round3)/budgets_slow/partition.tsv ECO_BUDGETS_FAST=$(eco_round3)/budgets_fast/partition.tsv \
+	$(eco_margins) ECO_SPEF=$(call results,acq_top)/5_4_eco_round2.spef ECO_BUDGETS=$(eco_round3)/budgets/partition.tsv \
 	  $(call orfs,acq_top) RESULTS_DIR=$(eco_round3) run RUN_SCRIPT=$(CURDIR)/flow/acq_top/eco_ports.tcl RUN_LOG_NAME_STEM=5_4_eco_ports
 	test -f $(eco_round3)/5_4_eco.done
 	cp $(eco_round3)/5_route.odb $(call results,acq_top)/5_route.odb

@@ -232,3 +232,11 @@ more than 1,600 ps.
      - The skew figure is marked as resting on the SRAMs' typical pin capacitance wherever an
        SRAM pin sets an end of the window.
      - The release record names the pin at each end of the window (``signoff_11``).
+
+The changed plan ran in ``signoff_11`` and ``signoff_12`` and was not adopted, because the skew
+across both levels stayed over 100 ps at SS (103.8 and 107.3 ps). Of the cases above, the
+top's third ECO round found every port budget met at both corners in both runs after its
+repairs (C1, C2), setup at the top and in flat timing passed (C3), each partition's own range
+was reported (C4, C5, C6), and flat timing of the engine's SRAM paths passed (C7, C8). The
+project's own port-budget check, scan shift and four-state simulation had not ended on either
+run, so those coverage entries were not completed.

@@ -257,12 +257,10 @@ File                                Content
 ``lef/acq_top.lef``                 the top's abstract (``write_abstract_lef`` of its
                                     ``6_final.odb``)
 ``lib/acq_corr_<corner>.lib``       the partition's timing views, slow, fast and typical
-``lib/acq_corr_<corner>.latency``   the partition's clock latency window at that corner, in
-                                    ps from ``clk``: the clock name, the mean arrival at its
-                                    registers (which the port budgets count from), and the
-                                    earliest and latest register or SRAM clock pin. The top's
-                                    tree is aimed by it, since the views give only the
-                                    shortest and longest tree paths
+``lib/acq_corr_<corner>.latency``   the mean clock latency from ``clk`` to the partition's
+                                    registers at that corner, in ps, which the top's tree is
+                                    balanced to (the views give only the shortest and longest
+                                    tree paths)
 ``lib/acq_top_<corner>.lib``        the top's timing views, one corner a session
 ``netlist/<level>.v``               final netlists without physical cells, for timing
 ``netlist/<level>.pg.v``            netlists with taps, fill, decaps and supply pins for LVS
@@ -285,16 +283,14 @@ clock and reference pin it returns. The PLL views are copied only after a check 
 ``views/make_pll_views.py`` still writes them byte for byte. The commit in ``MANIFEST`` ends
 in ``-dirty`` when the working tree had changes.
 
-Partition views of release 2.1
-------------------------------
+Partition views of the 2.1 attempts
+-----------------------------------
 
-The partition of the 2.1 candidate clocks its SRAMs from higher taps of its tree and has LVT
-cells where release 2.0 had SLVT ones. Its latency window from ``clk`` is 164.3 ps (earliest,
-an SRAM), 202.8 ps (registers' mean) and 239.5 ps (latest) at SS, and 113.4, 132.5 and
-163.3 ps at FF (``runs/signoff_11.rst``). Release 2.0's window was about 197, 202 and 271 ps at
-SS. Once 2.1 is signed off, its partition abstract and timing views replace those of 2.0, and a
-chip flow that balances its clock to the block must take the new window. Until then, release
-2.0's views stay the ones to integrate.
+Release 2.0's partition abstract and timing views stay the ones to integrate. The partition of
+the 2.1 attempts (``runs/signoff_11.rst``), which was not released, had its latency window at
+164.3 ps (earliest, an SRAM), 202.8 ps (registers' mean) and 239.5 ps (latest) from ``clk`` at
+SS, against about 197, 202 and 271 ps in release 2.0, so a chip flow balanced to release 2.0's
+views would not fit it.
 
 Open items
 ----------

@@ -1125,48 +1125,22 @@ or SRAM must stay under 595 ps, with 100 ps of skew across both levels. The requ
 against a long unshared tree, so the trunk is shared by every sink up to the spine centre, and
 the two sides split only there.
 
-The latency budget follows the sinks in order from the PLL pin. The partition publishes its
-latency as a window in its timing views: the mean arrival at its registers, which its port
-budgets count from, and its earliest and latest register or SRAM clock pin, each from its clock
-pin, at SS and at FF (``acq_corr_slow.latency`` and ``acq_corr_fast.latency`` beside the
-views). The top aims its spine by that window.
+=================================================  ===============  =========================
+Segment (SS)                                       Budget           Trial on the first pass
+=================================================  ===============  =========================
+PLL pin to the bypass mux output                   50 ps            46 ps
+Trunk to the spine centre, three BUFx12f           130 ps           133 ps
+Legs to the four partition clock pins              110 ps           108 ps
+Partition tree, clock pin to its flops and SRAMs   200 ps           166 to 323 ps
+Spine: root buffer, delay line and its tree        the partitions'  512 to 582 ps in all
+                                                   flops' mean
+                                                   and 20 ps
+Any sink, from the PLL pin                         595 ps
+=================================================  ===============  =========================
 
-=====================================================  ==================  ==================  ==================
-Segment (routed)                                       Budget at SS        Release 2.0, SS     ``signoff_11``,
-                                                                           (``signoff_9``)     SS and FF
-=====================================================  ==================  ==================  ==================
-PLL pin to the bypass mux output                       50 ps               46 ps (first        not measured
-                                                                           trial)
-Trunk to the spine centre, three BUFx12f               130 ps              133 ps (first       not measured
-                                                                           trial)
-Legs to the four partition clock pins, from the PLL    290 ps              283 ps (265 early,  291 ps, 213 ps
-pin                                                                        300 late)
-Partition: clock pin to its earliest register or SRAM  at least 160 ps     about 197 ps        164.3, 113.4 ps
-Partition: clock pin to its registers' mean            200 ps              about 202 ps        202.8, 132.5 ps
-Partition: clock pin to its latest register or SRAM    at most 235 ps      about 271 ps        239.5, 163.3 ps
-Spine: mean of its registers, from the PLL pin         the partitions'     about 20 ps after   521.6, 345.8 ps
-                                                       earliest pin and    the partitions'
-                                                       13 ps (the aim)     mean
-Top's own sinks, from the PLL pin                      within 100 ps of    497.5 to 570.2 ps   493.0 to 558.5,
-                                                       the earliest pin                        310.4 to 383.9 ps
-Any sink, from the PLL pin                             595 ps              570.2 ps            558.5, 383.9 ps
-Earliest to latest sink across both levels             100 ps at SS and    90.2, 89.5 ps       103.8, 73.5 ps
-                                                       FF
-=====================================================  ==================  ==================  ==================
-
-The window across both levels is set at SS by the partitions' earliest pin, now an SRAM, and
-the top's latest sink, a register behind one of the result unit's clock gates. At FF the top's
-own sinks set both ends, because the spine's buffers speed up more from SS to FF than the
-partitions' wire-heavy paths. With release 2.0's partition, whose SRAMs arrived last, the
-earliest pin lay about 4.5 ps before the registers' mean, and the spine was aimed 21 ps after
-the mean. With the SRAMs tapped higher up the partition's tree, the earliest pin lies 38.5 ps
-before the mean. The old aim put the window at 424.2 to 546.3 ps at SS (``runs/signoff_10.rst``,
-122.1 ps), and an aim of 25 ps after the earliest pin at 454.7 to 558.5 ps
-(``runs/signoff_11.rst``, 103.8 ps), where the routed spine came out 30 ps later than aimed.
-The aim is now 13 ps after the earliest pin, which by those spreads gives about 92 ps at SS and
-keeps FF near 74 ps (``runs/signoff_12.rst``). The partition's latest pin lies 4.5 ps over its
-budget, which does not set the window, since the top's latest sink comes later. Each figure at an SRAM clock pin rests on the
-SRAMs' typical-only view for its pin capacitance, and is an estimate to that extent.
+The trial ran the hooks on the first pass's placed top with the routed partition's views and
+placement parasitics. Its partition tree path still had the SRAMs 100 ps behind the flops,
+which the next build of the partition removes.
 
 The tree is built in three steps.
 
@@ -1183,13 +1157,16 @@ The tree is built in three steps.
   On the second pass it stood beside the SRAM on the line between the columns instead, and the
   east legs came out 17 ps longer than the west ones.
 * After the tree, ``flow/acq_top/clock_plan.tcl`` moves the spine's tree behind a line of BUFx8
-  at its root until its free flops are clocked at the target: the partition clock pins' arrival
-  plus the partition's earliest pin from its slow window, plus 13 ps, plus 41 ps for routing.
-  The placement estimate makes the spine's many short tree wires slower than they route, more
-  than the legs' few long ones, and on ``runs/top_route_6.rst`` the routed spine came out 41 ps
-  early against the partitions. The view itself gives only the shortest and longest tree paths,
-  and their midpoint lay 18 ps above the registers' mean on ``runs/corr_route_3.rst``, so the
-  plan reads the window. Each clock gate, each SRAM clock
+  at its root until its free flops are clocked with the partitions' flops, at the clock pin
+  arrival plus the mean latency of the partition's registers. The slow view's session writes
+  that mean beside the view (``acq_corr_slow.latency``), because the view itself gives only
+  the shortest and longest tree paths. The target lies 62 ps after that point. The placement
+  estimate makes the spine's many short tree wires slower than they route, more than the legs'
+  few long ones, and on ``runs/top_route_6.rst`` the routed spine came out 41 ps early against
+  the partitions. Its buffers also speed up more from SS to FF than the partitions' wire-heavy
+  paths, so the spine stands about 20 ps after the partitions at SS, where the skew holds at
+  both corners (``runs/signoff_7.rst``). Their midpoint lay 18 ps above the mean on the build of
+  ``runs/corr_route_3.rst``, and a spine balanced to it was clocked that much late. Each clock gate, each SRAM clock
   buffer and each subtree whose flops sit more than 20 ps off the spine's mean is then fed from
   the line tap that brings its sinks to the mean, through a buffer at the tap and one beside it.
   Gated branches are therefore balanced without chains of delay buffers. The feeds load the
@@ -1203,16 +1180,12 @@ the 60 ps limit (``runs/top_route_4.rst``). The clock plan moves every register 
 than 40 um from the other sinks of its net onto a BUFx8 at the registers' centre.
 
 The split costs on-chip variation. A path between a spine flop and a partition flop shares only
-the trunk, which ends about 180 ps from the PLL pin at SS. The partition side then has the legs
-and the partition's tree to its registers' mean, about 110 + 200 = 310 ps of its own. The spine
-side has its line and tree up to the spine's mean, which was aimed 25 ps after the partitions'
-earliest pin (290 + 165 + 25 = 480 ps), so about 300 ps. With 5 % early and late derates on
-both sides that is about 0.05 x (310 + 300) = 30.5 ps of setup and of hold that the repair must
-cover on every path between the spine and a partition. Release 2.0's spine stood about 20 ps
-after the partitions' mean (330 ps of its own), which cost 32 ps. Inside the partition a
-register and an SRAM share the tree down to the SRAM's tap, about 105 to 125 ps from the clock
-pin. Below it the SRAM's branch (its BUFx4, its clock buffer and the wire) has 40 to 60 ps and
-the register's 75 to 95 ps, so 115 to 155 ps are not shared, which costs 6 to 8 ps.
+the trunk, which ends about 180 ps from the PLL pin at SS. The partition side has the legs and
+the partition's tree to its registers' mean, about 110 + 200 = 310 ps of its own, and the spine
+side its line and tree, about 330 ps, since the spine stands about 20 ps after the partitions'
+mean. With 5 % early and late derates on both sides that is about 0.05 x (310 + 330) = 32 ps
+of setup and of hold that the repair must cover, against nearly nothing for paths inside one
+side.
 
 Both levels build their trees with SLVT buffers (BUFx4, BUFx8 and BUFx12f) and estimate clock
 wires on M5, whose resistance is a third of the platform's default clock wire. Global routing
@@ -1222,24 +1195,57 @@ mostly on M2 and M3.
 In the partition the SRAM clock pins are taken off the clock net before the tree is built and
 hung on the register tree afterwards, because the tree builder otherwise puts them on a macro
 tree of their own, clocked well ahead of the flops. Each SRAM gets a buffer of its own beside
-its clock pin. Straight on the leaf they arrived 200 ps after the flops with a slow edge
-(``runs/corr_cts_1.rst``). One level above the nearest leaf (release 2.0) they still arrived 20
-to 80 ps after the registers' mean, and the SRAMs' 50 ps of hold then cost about 600 hold
-buffers on the engine's write paths. ``flow/acq_corr/clock_plan.tcl`` therefore feeds each SRAM
-buffer through a BUFx4 placed at a tap higher up its branch, the tap whose predicted arrival at
-the SRAM lies nearest the earliest register, chosen in three passes. The BUFx4 keeps the long
-wire to the SRAM off the register tree's upper nets. The same hook orders each scan chain by
-clock leaf: a chain keeps its flops and ends, the leaves follow in the order of their middle
-flop on the old chain, and a chain still ends on no synchronizer's first stage. Both together
-took the partition's hold buffers from 1,878 + 193 + 6 to 961 + 10 + 2
-(``runs/corr_route_6.rst``). They also move the partition's earliest pin about 31 ps earlier
-against its mean, which the top's aim above follows (``runs/signoff_10.rst`` failed the skew
-with the old aim). At the top the
+its clock pin, fed from the net one level above the nearest leaf. Straight on the leaf they
+arrived 200 ps after the flops with a slow edge (``runs/corr_cts_1.rst``). One level up they
+still arrived 20 to 80 ps after the registers' mean, and the SRAMs' 50 ps of hold then cost
+about 600 hold buffers on the engine's write paths. Moving each SRAM buffer further up its
+branch, or feeding it through a small buffer at a higher tap and ordering the scan chains by
+clock leaf as well, took about half of the partition's hold buffers away. The second form
+passed the partition's sign-off, but it moved the partition's clock pins earlier against the
+top's tree, and the skew across both levels came to 122 ps at SS (``runs/corr_route_5.rst``,
+``runs/corr_route_6.rst``, ``runs/signoff_10.rst``). The buffers therefore stay one level above
+the leaf until the top's tree is balanced to such a partition. At the top the
 bypass mux is put beside the PLL's output after global placement and held there once
 legalized, so that the trunk starts at the corner (``runs/top_cts_1.rst``).
 
 After the tree the hook reads the flow SDC again with the tree built, so that the port delays
 follow the mean clock arrival, and repairs setup and hold before routing.
+
+Clock plan of the 2.1 attempts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 was to bring in a partition whose SRAM clock buffers are fed through a BUFx4 at a
+higher tap of its tree and whose scan chains are ordered by clock leaf, with a leakage stage
+that swaps SLVT logic cells with slack to spare to LVT. That partition passes its sign-off with
+973 hold buffers in all (2,077 in release 2.0), no router marker, 7,013.6 um2 of cells and
+54.250 mW (``runs/signoff_11.rst``). Its earliest clock pin is then an SRAM 38.5 ps before its
+registers' mean, and the top could not be balanced to it within the 100 ps of skew across both
+levels, so the flow stays at release 2.0. The partition wrote its latency as a window (mean,
+earliest and latest register or SRAM pin from ``clk``), and the top aimed its spine after the
+earliest pin:
+
+====================================================  ==================  ==================  ==================
+Figure (routed, SS)                                   Release 2.0         ``signoff_11``      ``signoff_12``
+====================================================  ==================  ==================  ==================
+Spine aimed after                                     the partitions'     their earliest pin  their earliest pin
+                                                      mean, 21 ps         and 25 ps           and 13 ps
+Partition clock pins, from the PLL pin                283 ps              291 ps              269 ps
+Partition window from ``clk``: earliest, mean,        about 197, 202,     164.3, 202.8,       164.3, 202.8,
+latest                                                271 ps              239.5 ps            239.5 ps
+Partition sinks, from the PLL pin                     480.0 to 555.3 ps   454.7 to 530.1 ps   435.2 to 506.7 ps
+Top's own sinks, from the PLL pin                     497.5 to 570.2 ps   493.0 to 558.5 ps   474.0 to 542.5 ps
+Skew across both levels, SS and FF                    90.2, 89.5 ps       103.8, 73.5 ps      107.3, 75.5 ps
+====================================================  ==================  ==================  ==================
+
+Two things limit it. The partition's own sinks spread over about 71 ps at SS, and the top's
+over 65 to 69 ps, so the two windows must overlap within about 30 ps. And the legs, whose
+estimate was the same on both builds, routed 22 ps apart (291 and 269 ps at the partition clock
+pins), while the top's latest sink moved 16 ps earlier, near the 12 ps that the new aim
+intended. A further attempt needs the
+legs' routing held (their layers fixed, or the legs measured after global route and the spine
+aimed then), or a partition whose SRAM pins stand no earlier than its earliest registers. The
+review of this plan (design review, Clock plan of release 2.1) found its OCV figures wrong,
+and the figures above are corrected.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1264,10 +1270,9 @@ registers them nowhere. Each runs across the die to one of the top's ``scan_out`
 own budget is 20 % of the period (188 ps), so the wire of up to 300 ps and that budget need
 about 490 ps outside. They get 60 %, 565 ps, and the partition keeps 348 ps for its last scan
 flop and the port buffer. Given 376 ps, as every output had at first, ``scan_out[0]`` of
-``u_corr0`` missed by 54 ps at the top (``runs/top_route_4.rst``). For hold, the top's registers launch
-no more than about 10 ps before the partition's mean arrival at SS (about 7 ps at FF), and change
-about 30 ps later at FF, so inputs may change at 0 ps. The top's third ECO round repairs against
-these budgets at both corners. The top's capture registers may be clocked up to the 100 ps skew limit after the
+``u_corr0`` missed by 54 ps at the top (``runs/top_route_4.rst``). For hold, the top's registers launch no
+earlier than the partition's mean arrival and change about 30 ps later at FF, so inputs may
+change at 0 ps. The top's capture registers may be clocked up to the 100 ps skew limit after the
 partition's mean, less about 30 ps for the port buffer and wire at FF, so outputs must hold for
 70 ps.
 

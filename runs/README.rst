@@ -494,3 +494,11 @@ level (``make pictures``).
      - 0
      - LVS clean; DRC not ended
      - not recorded
+   * - ``signoff_12``, ``acq_top``
+     - same build resumed at ``3134dac``, top from its tree stage, spine aimed 13 ps after the partitions' earliest clock pin, third ECO round buffers short hold endpoints; top slack passes, own check fails skew at SS (107.3 ps); flow back to release 2.0
+     - +5.6 ps (flat)
+     - 0 ps
+     - +6.1 ps (FF, flat)
+     - 0
+     - LVS clean; DRC had not ended when recorded
+     - not recorded

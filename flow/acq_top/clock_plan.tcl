@@ -146,22 +146,16 @@ if {$shortest < 50 || $longest > 595 || $longest < $shortest} {
 
 # The mean arrival at the partition's registers lay 18 ps below the midpoint of its tree
 # paths, and a spine balanced to the midpoint was clocked that much late (runs/top_route_4.rst).
-# The view's latency file gives the window: mean, earliest and latest register or SRAM pin.
 set latency_file [open $::env(ACQ_PARTITION_LATENCY)]
-set partition_window ""
+set partition_latency ""
 foreach line [split [read $latency_file] "\n"] {
-  if {[lindex $line 0] eq "core_clk"} { set partition_window [lrange $line 1 3] }
+  if {[lindex $line 0] eq "core_clk"} { set partition_latency [lindex $line 1] }
 }
 close $latency_file
-lassign $partition_window partition_latency partition_earliest partition_latest
-if {[llength $partition_window] != 3 || ![string is double -strict $partition_latency] ||
-    ![string is double -strict $partition_earliest] || ![string is double -strict $partition_latest] ||
-    $partition_earliest < 50 || $partition_earliest > $partition_latency ||
-    $partition_latency > $partition_latest || $partition_latest > 595} {
-  error "clock_plan.tcl: partition latency window '$partition_window' is not a plausible tree"
+if {$partition_latency eq "" || $partition_latency < $shortest || $partition_latency > $longest} {
+  error "clock_plan.tcl: partition mean latency '$partition_latency' not within its tree paths $shortest to $longest ps"
 }
-puts "clock_plan: partition tree path $shortest to $longest ps, mean register latency $partition_latency ps,\
-  clock pins from $partition_earliest to $partition_latest ps"
+puts "clock_plan: partition tree path $shortest to $longest ps, mean register latency $partition_latency ps"
 
 # The tree builder's root buffer hangs on the end of the trunk, at the centre of the spine.
 set trunk_net [$block findNet $::acq_trunk_net]
@@ -272,26 +266,15 @@ set pin_arrival [mean_arrival $pins]
 
 # The placement estimate makes the spine's many short tree wires slower than they route, more
 # than the legs' few long ones: on runs/top_route_6.rst the routed spine came out 65 ps and the
-# legs 24 ps faster than estimated, so a spine balanced here was clocked 41 ps early.
-#
-# The spine's mean is then aimed 25 ps after the partitions' earliest clock pin at SS. Routed,
-# the top's own sinks lie from 7 ps before to 66 ps after the spine's mean at SS (its SRAMs
-# last), and from SS to FF the spine's buffers speed up more than the partitions' wire-heavy
-# paths, so the top's earliest sinks come first at FF. With the partition of release 2.0, whose
-# earliest pin lay 4.5 ps before its mean, this is the aim of 21 ps after the mean that gave
-# 90.2 ps at SS and 89.5 ps at FF (runs/signoff_7.rst). The partition whose SRAMs are tapped
-# higher up its tree has its earliest pin about 35 ps before its mean, and 21 ps after the
-# mean put the window at 424.2 to 546.3 ps at SS (runs/signoff_10.rst): a partition SRAM pin
-# first, a top SRAM last. Aimed at its earliest pin, the spine moves about 31 ps earlier, the
-# middle of the shifts that keep both corners under 100 ps on that build's spreads. With an aim
-# of 25 ps, signoff_11 routed the spine 67 ps after the earliest pin and its latest sink (a gated
-# branch) 104 ps after it at SS, while FF stayed at 73.5 ps with top sinks at both ends, so the
-# aim is 12 ps earlier.
-set routed_bias 41.0
-set aim_after_earliest 13.0
-set target [expr {$pin_arrival + $partition_earliest + $aim_after_earliest + $routed_bias}]
-puts [format "clock_plan: spine aimed %.1f ps after the partitions' mean, %.1f ps after their earliest pin, before routing's %.1f ps" \
-  [expr {$partition_earliest + $aim_after_earliest - $partition_latency}] $aim_after_earliest $routed_bias]
+# legs 24 ps faster than estimated, so a spine balanced here was clocked 41 ps early. From SS
+# to FF the spine's buffers also speed up more than the partitions' wire-heavy paths (the
+# earliest top pin went from 446.1 to 281.7 ps, the latest partition pin from 568.1 to
+# 416.6 ps), so a spine level with the partitions at SS is early at FF. We aim it about 21 ps
+# after the partitions' mean at SS, the middle of the offsets at which those spreads keep the
+# skew under 100 ps at both corners. The port budgets assume that the top launches no earlier
+# than the partitions' mean, and this keeps to it.
+set routed_bias 62.0
+set target [expr {$pin_arrival + $partition_latency + $routed_bias}]
 set moved {}
 foreach pin $moved_flops { dict set moved $pin 1 }
 set free {}

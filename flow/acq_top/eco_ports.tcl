@@ -27,14 +27,6 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
 
-# Port delays count from the register nearest the clock's mean arrival. The SDC written at the
-# tree stage keeps the register chosen there, while sign-off chooses it on the routed design,
-# and scan_in[18] then missed hold at sign-off by 2.8 ps with 8 ps of margin here
-# (runs/signoff_10.rst). The SDC is read again so that this round chooses on its extraction.
-set ::clock_tree_built 1
-read_sdc $::env(ACQ_SDC)
-set_propagated_clock [all_clocks]
-
 # The repairs estimate new nets from the global route, which must be running (a setup move
 # crashed in the router without it).
 source $::env(PLATFORM_DIR)/fastroute.tcl
@@ -106,35 +98,25 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 # At the slow corner the partitions' outputs change later in their views than the budgets
 # allow, so the top's hold repair left status and result outputs up to 20 ps short of the
 # budget, and the reset reached u_corr3 11 ps after it (runs/signoff_7.rst). For this round the
-# views' arcs are replaced by the budgets, counted from the mean arrival at the partition's
-# registers as the budgets are, and the repairs below work to them. This is done at both
-# corners, each with the partition's mean latency at that corner, so that a miss at the fast
-# corner is repaired too. The views on disk stay as they are.
+# views' arcs at the slow corner are replaced by the budgets, counted from the mean arrival at
+# the partition's registers as the budgets are, and the repairs below work to them. The views
+# on disk stay as they are.
 set budgets {}
-set latencies {}
-foreach scene {slow fast} {
-  set input [open $::env(ECO_BUDGETS_[string toupper $scene])]
-  foreach line [split [read $input] \n] {
-    set fields [split $line \t]
-    switch [lindex $fields 0] {
-      clock {
-        lassign $fields - clock_name period latency
-        dict set latencies $scene $latency
-      }
-      port { dict set budgets [lindex $fields 1] [lrange $fields 2 4] }
-    }
-  }
-  close $input
-  if {![dict exists $latencies $scene]} {
-    error "eco_ports.tcl: no clock line in $::env(ECO_BUDGETS_[string toupper $scene])"
+set input [open $::env(ECO_BUDGETS)]
+foreach line [split [read $input] \n] {
+  set fields [split $line \t]
+  switch [lindex $fields 0] {
+    clock { lassign $fields - clock_name period latency }
+    port { dict set budgets [lindex $fields 1] [lrange $fields 2 4] }
   }
 }
-if {![dict size $budgets]} {
-  error "eco_ports.tcl: no budgets in $::env(ECO_BUDGETS_SLOW)"
+close $input
+if {![info exists latency] || ![dict size $budgets]} {
+  error "eco_ports.tcl: no budgets in $::env(ECO_BUDGETS)"
 }
 
-# worst arrival and required time of core_clk's paths at a pin at one corner, for one side
-proc scene_times {pin scene side {edges {rise fall}}} {
+# worst arrival and required time of core_clk's paths at a pin at the slow corner, for one side
+proc slow_times {pin side {edges {rise fall}}} {
   get_property $pin slack_max
   get_property $pin slack_min
   set found {}
@@ -142,7 +124,7 @@ proc scene_times {pin scene side {edges {rise fall}}} {
     set paths [[lindex [$pin vertices] 0] path_iterator $edge $side]
     while {[$paths has_next]} {
       set path [$paths next]
-      if {![regexp {^\S+ (\S+) \S+ (\S+) } [$path tag] -> path_scene clock] || $path_scene ne $scene || $clock ne $::clock_name} continue
+      if {![regexp {^\S+ (\S+) \S+ (\S+) } [$path tag] -> scene clock] || $scene ne "slow" || $clock ne $::clock_name} continue
       set arrival [sta::time_sta_ui [$path arrival]]
       set required [sta::time_sta_ui [$path required]]
       if {$found eq {}} {
@@ -158,79 +140,73 @@ proc scene_times {pin scene side {edges {rise fall}}} {
   return $found
 }
 
-# Each timed port gets, at each corner, the time at which the budget launches or captures it.
+# Each timed port gets the time at which the budget launches or captures it.
 report_worst_slack -max
 set assigned {}
-foreach scene {slow fast} {
-  set latency [dict get $latencies $scene]
-  foreach instance {u_corr0 u_corr1 u_corr2 u_corr3} {
-    set clock_pin [get_pins $instance/clk]
-    set early [lindex [scene_times $clock_pin $scene min rise] 0]
-    set late [lindex [scene_times $clock_pin $scene max rise] 0]
-    set reference [expr {($early + $late) / 2 + $latency}]
-    puts [format "eco: %s clock pin %.1f to %.1f ps at the %s corner, registers at %.1f ps" $instance $early $late $scene $reference]
-    dict for {port figures} $budgets {
-      set pin [get_pins -quiet $instance/$port]
-      if {$pin eq "" || [sta::pin_sim_logic_value $pin] in {0 1}} continue
-      lassign $figures direction budget_max budget_min
-      if {$direction eq "output"} {
-        set sides [list min [expr {$reference - $budget_min}] max [expr {$reference + $period - $budget_max}]]
-      } else {
-        set sides [list max [expr {$reference + $budget_max}] min [expr {$reference + $budget_min}]]
-      }
-      foreach {side target} $sides {
-        lassign [scene_times $pin $scene $side] arrival required
-        if {$arrival ne "" && abs($required) < 1e20} { dict set assigned "$instance/$port $scene" $side [list $direction $target] }
-      }
+foreach instance {u_corr0 u_corr1 u_corr2 u_corr3} {
+  set clock_pin [get_pins $instance/clk]
+  set early [lindex [slow_times $clock_pin min rise] 0]
+  set late [lindex [slow_times $clock_pin max rise] 0]
+  set reference [expr {($early + $late) / 2 + $latency}]
+  puts [format "eco: %s clock pin %.1f to %.1f ps at the slow corner, registers at %.1f ps" $instance $early $late $reference]
+  dict for {port figures} $budgets {
+    set pin [get_pins -quiet $instance/$port]
+    if {$pin eq "" || [sta::pin_sim_logic_value $pin] in {0 1}} continue
+    lassign $figures direction budget_max budget_min
+    if {$direction eq "output"} {
+      set sides [list min [expr {$reference - $budget_min}] max [expr {$reference + $period - $budget_max}]]
+    } else {
+      set sides [list max [expr {$reference + $budget_max}] min [expr {$reference + $budget_min}]]
+    }
+    foreach {side target} $sides {
+      lassign [slow_times $pin $side] arrival required
+      if {$arrival ne "" && abs($required) < 1e20} { dict set assigned $instance/$port $side [list $direction $target] }
     }
   }
 }
 
 # An output's arc gets the delay that puts its arrival on the target, found from the
 # arrivals at two trial delays, since the derates scale the arc. An input's check gets the
-# value that puts its required time on the target, found from a trial value of 0. Each key of
-# the table is a pin and a corner.
-proc assign {key direction side value} {
-  lassign $key pin scene
+# value that puts its required time on the target, found from a trial value of 0.
+proc assign {pin direction side value} {
   set clock_pin [get_pins [file dirname $pin]/clk]
   if {$direction eq "output"} {
-    set_assigned_delay -cell -$side -scene $scene -from $clock_pin -to [get_pins $pin] $value
+    set_assigned_delay -cell -$side -scene slow -from $clock_pin -to [get_pins $pin] $value
   } elseif {$side eq "max"} {
-    set_assigned_check -setup -scene $scene -from $clock_pin -to [get_pins $pin] $value
+    set_assigned_check -setup -scene slow -from $clock_pin -to [get_pins $pin] $value
   } else {
-    set_assigned_check -hold -scene $scene -from $clock_pin -to [get_pins $pin] $value
+    set_assigned_check -hold -scene slow -from $clock_pin -to [get_pins $pin] $value
   }
 }
-dict for {key sides} $assigned {
+dict for {pin sides} $assigned {
   dict for {side figures} $sides {
-    if {[catch {assign $key [lindex $figures 0] $side 0} message]} {
-      puts "eco: $key $side has no arc of its view to take the budget: $message"
-      dict unset assigned $key $side
+    if {[catch {assign $pin [lindex $figures 0] $side 0} message]} {
+      puts "eco: $pin $side has no arc of its view to take the budget: $message"
+      dict unset assigned $pin $side
     }
   }
 }
 set trials {}
 foreach trial {0 100} {
-  dict for {key sides} $assigned {
-    dict for {side figures} $sides { assign $key [lindex $figures 0] $side $trial }
+  dict for {pin sides} $assigned {
+    dict for {side figures} $sides { assign $pin [lindex $figures 0] $side $trial }
   }
-  dict for {key sides} $assigned {
-    lassign $key pin scene
+  dict for {pin sides} $assigned {
     dict for {side figures} $sides {
-      dict set trials $key $side $trial [scene_times [get_pins $pin] $scene $side]
+      dict set trials $pin $side $trial [slow_times [get_pins $pin] $side]
     }
   }
 }
-dict for {key sides} $assigned {
+dict for {pin sides} $assigned {
   dict for {side figures} $sides {
     lassign $figures direction target
     if {$direction eq "output"} {
-      set at_zero [lindex [dict get $trials $key $side 0] 0]
-      set scale [expr {([lindex [dict get $trials $key $side 100] 0] - $at_zero) / 100.0}]
-      assign $key $direction $side [expr {($target - $at_zero) / $scale}]
+      set at_zero [lindex [dict get $trials $pin $side 0] 0]
+      set scale [expr {([lindex [dict get $trials $pin $side 100] 0] - $at_zero) / 100.0}]
+      assign $pin $direction $side [expr {($target - $at_zero) / $scale}]
     } else {
-      set at_zero [lindex [dict get $trials $key $side 0] 1]
-      assign $key $direction $side [expr {$side eq "max" ? $at_zero - $target : $target - $at_zero}]
+      set at_zero [lindex [dict get $trials $pin $side 0] 1]
+      assign $pin $direction $side [expr {$side eq "max" ? $at_zero - $target : $target - $at_zero}]
     }
   }
 }
@@ -238,27 +214,26 @@ dict for {key sides} $assigned {
 # the top's slack at each budget, before and after the repairs
 proc budget_slacks {assigned label} {
   set worst {}
-  dict for {key sides} $assigned {
-    lassign $key pin scene
+  dict for {pin sides} $assigned {
     dict for {side figures} $sides {
       lassign $figures direction target
-      lassign [scene_times [get_pins $pin] $scene $side] arrival required
+      lassign [slow_times [get_pins $pin] $side] arrival required
       if {$direction eq "output"} {
         set error [expr {$arrival - $target}]
       } else {
         set error [expr {$required - $target}]
       }
-      if {abs($error) > 0.5} { error "eco_ports.tcl: $pin $side at the $scene corner lands $error ps off its budget" }
+      if {abs($error) > 0.5} { error "eco_ports.tcl: $pin $side lands $error ps off its budget" }
       set slack [expr {$side eq "max" ? $required - $arrival : $arrival - $required}]
-      set name "[lindex [split $pin /] 0] $scene $direction $side"
-      if {![dict exists $worst $name] || $slack < [lindex [dict get $worst $name] 0]} {
-        dict set worst $name [list $slack [lindex [split $pin /] 1]]
+      set key "[lindex [split $pin /] 0] $direction $side"
+      if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
+        dict set worst $key [list $slack [lindex [split $pin /] 1]]
       }
     }
   }
-  foreach name [lsort [dict keys $worst]] {
-    lassign [dict get $worst $name] slack port
-    puts [format "eco: budget %s %s: %+.1f ps at %s" $label $name $slack $port]
+  foreach key [lsort [dict keys $worst]] {
+    lassign [dict get $worst $key] slack port
+    puts [format "eco: budget %s %s: %+.1f ps at %s" $label $key $slack $port]
   }
 }
 budget_slacks $assigned before
@@ -272,30 +247,6 @@ foreach corner {slow fast} {
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 budget_slacks $assigned after
-
-# Hold endpoints left short by the repair get a buffer on their own pin
-# On signoff_11 the repair left wd_in[214] of a snapshot SRAM 0.56 ps short at FF in every round:
-# its driver also feeds the other two SRAMs, where a buffer at the driver is not wanted.
-set index 0
-foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 20 -endpoint_path_count 1] {
-  set pin [get_property $path endpoint]
-  set name [get_full_name $pin]
-  set slack [get_property $path slack]
-  set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL"} {
-    puts "eco: hold endpoint $name is no instance pin, left for sign-off"
-    continue
-  }
-  lassign [$iterm getAvgXY] found x y
-  set dbu [$block getDbUnitsPerMicron]
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-  puts [format "eco: eco_hold_%d on %s, hold %.2f ps before, %.2f ps after" $index $name $slack \
-    [get_property [get_pins $name] slack_min]]
-  incr index
-}
-puts [format "eco: %d hold buffers on endpoint pins, worst setup %.2f ps, worst hold %.2f ps" $index \
-  [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Legalize the new and resized cells around the others, which stay where they are.
 set locked {}

@@ -7,12 +7,11 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export ACQ_SDC = $(PROJECT_DIR)/constraints/$(DESIGN_NAME)_flow.sdc
 
-# the top's own trunk ahead of the tree builder, and its legs and delay line after it; the
-# partition's SRAM clock taps and scan order
+# the top's own trunk ahead of the tree builder, and its legs and delay line after it
 ACQ_CLOCK_TRUNK_acq_corr =
 ACQ_CLOCK_TRUNK_acq_top = $(PROJECT_DIR)/flow/acq_top/clock_trunk.tcl
 export ACQ_CLOCK_TRUNK = $(ACQ_CLOCK_TRUNK_$(DESIGN_NAME))
-ACQ_CLOCK_PLAN_acq_corr = $(PROJECT_DIR)/flow/acq_corr/clock_plan.tcl
+ACQ_CLOCK_PLAN_acq_corr =
 ACQ_CLOCK_PLAN_acq_top = $(PROJECT_DIR)/flow/acq_top/clock_plan.tcl
 export ACQ_CLOCK_PLAN = $(ACQ_CLOCK_PLAN_$(DESIGN_NAME))
 

@@ -21,17 +21,12 @@ if {$::env(VIEW_SPEF) ne ""} {
 # write_timing_model adds the clock's source latency, so it is zeroed.
 set_clock_latency -source 0 [all_clocks]
 
-# The top balances its tree to our clock latency window, which the view's shortest and
-# longest tree paths do not give: one line a clock with the mean arrival at our registers
-# (which the port budgets count from), then the earliest and the latest register or SRAM
-# clock pin, in ps from the clk port.
+# The top balances its tree to the mean arrival at our registers, which the view's shortest
+# and longest tree paths do not give.
 if {$::clock_tree_built} {
   set latency_file [open $::env(VIEW_DIR)/$::env(VIEW_NAME)_$corner.latency w]
   foreach clock [all_clocks] {
-    set arrivals [lmap pin [all_registers -clock $clock -clock_pins] { get_property $pin arrival_max_rise }]
-    if {![llength $arrivals]} { error "views.tcl: no register clock pin of [get_name $clock]" }
-    puts $latency_file [format "%s %.1f %.1f %.1f" [get_name $clock] [mean_clock_arrival $clock] \
-      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    puts $latency_file [format "%s %.1f" [get_name $clock] [mean_clock_arrival $clock]]
   }
   close $latency_file
 }

@@ -36,33 +36,36 @@ changes since `2b8c945` are CI targets and documents only, so no stage ran again
 two sign-off runs and the own checks ran. `make handoff` on that build passes its GDS check.
 Release 2.0 is commit `7c17fe4`, and the table below gives its figures.
 
-**Release 2.1 is not signed off yet.** The flow at the current commit is that of the 2.1
-candidate, not that of release 2.0: the partition feeds its SRAM clock buffers through a BUFx4
-at a higher tap and orders its scan chains by clock leaf (`flow/acq_corr/clock_plan.tcl`),
-swaps SLVT logic cells with slack to spare to LVT after its ECO (`flow/acq_corr/power.tcl`),
-and writes its clock latency window into its views. The top aims its spine by that window, and
-its third ECO round repairs the port budgets at FF as well as SS and buffers any hold endpoint
-that the repair leaves short. Release 2.0 stays buildable from `7c17fe4`.
+**Release 2.1 was not reached, and the flow at the current commit is again that of release
+2.0.** Only documents, the layout picture script, the skew report's detail and the
+`SIGNOFF_ARGS` of `make signoff` differ from the flow of `7c17fe4`. The 2.1 candidate's flow
+is that of commit `3134dac`, with the partition's clock plan
+(`flow/acq_corr/clock_plan.tcl`: SRAM clock buffers fed through a BUFx4 at a higher tap, scan
+chains ordered by clock leaf), its leakage stage (`flow/acq_corr/power.tcl`), the latency
+window in its views, the top's spine aimed by that window, and a third ECO round that repairs
+the port budgets at FF as well as SS and buffers hold endpoints left short.
 
-| Figure (release 2.1 job) | Release 2.0 (`signoff_9`) | 2.1 candidate | From | Status |
+| Figure (release 2.1 job) | Release 2.0 (`signoff_9`) | Best of the 2.1 attempts | From | Status |
 |---|---|---|---|---|
-| Partition hold buffers, tree stage + global route + ECO | 1,878 + 193 + 6 | 961 + 10 + 2 (973) | `signoff_11` | met (at most 1,000) |
-| Partition router markers after the ECO | 46 | 0 | `signoff_11` | met |
-| Partition cell area (sign-off) | 7,093.8 um2 | 7,013.6 um2 | `signoff_11` | met |
-| Partition power (sign-off): total, internal, switching, leakage | 54.333; 27.367, 1.703, 1.262 mW (rebuilt, see `signoff_11`) | 54.250; 27.335, 1.740, 1.175 mW | `signoff_11` | met |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks) | `signoff_11` | met |
-| Top hold buffers, tree stage + global route | 2,380 + 131 | 1,707 + 73 | `signoff_11` | reported, below 2.0 |
-| Skew across both levels, SS and FF | 90.2, 89.5 ps | 103.8, 73.5 ps (spine aimed 25 ps after the partitions' earliest pin) | `signoff_11` | open |
-| Insertion from the PLL pin, SS | 570.2 ps | 558.5 ps | `signoff_11` | met |
-| Top sign-off | SIGNOFF PASS | hold at FF -0.56 ps at one snapshot SRAM pin | `signoff_11` | open |
+| Partition hold buffers, tree stage + global route + ECO | 1,878 + 193 + 6 | 961 + 10 + 2 (973) | `signoff_11` | met, not released |
+| Partition router markers after the ECO | 46 | 0 | `signoff_11` | met, not released |
+| Partition cell area (sign-off) | 7,093.8 um2 | 7,013.6 um2 | `signoff_11` | met, not released |
+| Partition power (sign-off): total; internal, switching, leakage | 54.333; 27.367, 1.703, 1.262 mW (rebuilt, see `signoff_11`) | 54.250; 27.335, 1.740, 1.175 mW | `signoff_11` | met, not released |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks) | `signoff_11`, `signoff_12` | met |
+| Top hold buffers, tree stage + global route | 2,380 + 131 | 1,707 + 73 (`signoff_11`), 1,947 + 96 (`signoff_12`) | tree stage and global route logs | reported, below 2.0 |
+| Top sign-off, slack | passes | passes (36 of 36); drc, routing, ir and mutants had not ended at this commit | `signoff_12` | open |
+| Skew across both levels, SS and FF | 90.2, 89.5 ps | 103.8, 73.5 ps (`signoff_11`); 107.3, 75.5 ps (`signoff_12`) | `clock_tree.py` | **not met** |
+| Insertion from the PLL pin, SS | 570.2 ps | 542.5 ps | `signoff_12` | met |
 
-Three attempts at the top's balance to the new partition have been made. `signoff_10`
-(`runs/signoff_10.rst`) balanced the spine to the partition's mean as before and gave 122.1 ps
-of skew at SS. `signoff_11` (`runs/signoff_11.rst`) aimed it 25 ps after the partition's
-earliest clock pin: 103.8 ps at SS and 73.5 ps at FF, and one hold endpoint at FF 0.56 ps short
-in the top's sign-off. `signoff_12` (`runs/signoff_12.rst`) aims 13 ps after that pin and
-buffers hold endpoints left short in the third ECO round. It runs on the build of
-`signoff_11` from the top's tree stage, so it is not a clean run of one commit either.
+Three attempts at the top's balance to the new partition missed the skew at SS: `signoff_10`
+balanced the spine to the partition's mean as before (122.1 ps), `signoff_11` aimed it 25 ps
+after the partition's earliest clock pin (103.8 ps) and `signoff_12` 13 ps after it
+(107.3 ps). The partition's own sinks spread over 71 ps at SS, with its SRAMs first, and the
+top's over 65 to 69 ps, so the two windows must overlap within about 30 ps. The legs to the
+partition clock pins routed 22 ps apart on two builds with the same estimate, which is more
+than that. The records are `runs/signoff_10.rst`, `runs/signoff_11.rst` and
+`runs/signoff_12.rst`. `signoff_11` and `signoff_12` ran on one build in three legs
+(`b620d75`, resumed at `c2a493d` and `3134dac`), not as a clean run of one commit.
 
 The table below gives release 2.0's figures, each with its run. The RTL is frozen at `52a5431`, with one change since: the
 partitions' unread `st_idle` output was removed (commit `29f6697`).
@@ -100,18 +103,21 @@ commit that passes at both levels. `signoff/pending` is empty.
 
 Open, and weaknesses found along the way:
 
-- The 2.1 candidate is not signed off (see above). Its partition passes sign-off, and its top
-  has missed the skew across both levels and one hold item in two attempts. A third,
-  `signoff_12`, is described in its record.
-- The partition's leakage stage judges each batch against the ECO's margins, less 1 ps of hold,
-  because a slower data edge raised one flop's hold time by 0.07 ps. It took the partition from
-  54.358 mW (`signoff_10`, the same partition without the stage) to 54.250 mW, 0.083 mW below
-  release 2.0.
-- The top's clock plan aims by the placement estimate and a routing correction measured on
-  earlier builds (41 ps on `top_route_6`, while on `signoff_11` the routed spine came out about
-  30 ps later than that correction predicted). The aim is therefore a
-  measured constant, not a derived one, and a change of either level can move the routed
-  window by 10 ps or more.
+- The skew across both levels is the 2.1 job's open item. A further attempt needs the legs'
+  routing held (fixed layers, or the spine aimed again after global route with the legs
+  measured), or a partition whose SRAM clock pins stand no earlier than its earliest
+  registers, which costs part of the hold-buffer gain.
+- The 2.1 partition's leakage stage judges each batch against the ECO's margins, less 1 ps of
+  hold, because a slower data edge raised one flop's hold time by 0.07 ps. It took the
+  partition from 54.358 mW (`signoff_10`, the same partition without the stage) to 54.250 mW.
+- The top's clock plan aims by the placement estimate and a routing correction measured on an
+  earlier build (41 ps on `top_route_6`). On `signoff_11` the routed spine came out about 30 ps
+  later than that predicted, so the aim is a measured constant, not a derived one.
+- Release 2.0's third ECO round gives the partitions' ports their budgets by assigned delays
+  and checks at the slow corner only, and counts port delays from the register that the tree
+  stage chose as nearest the clock's mean, while sign-off chooses again on the routed design
+  (on `signoff_10` this left `scan_in[18]` 2.8 ps short of hold at the top). The 2.1 flow
+  (`3134dac`) repairs at both corners and reads the SDC again in that round.
 - A run of the shared ECO script on the third round's edited database stopped with RSZ-0074 on
   a net that the round had not touched. The cause was not traced; the round does its own
   repair and hands its changed nets to the routing steps that both ECO scripts share
@@ -154,7 +160,6 @@ Other targets:
 |---|---|
 | `make acq_corr-place`, `make acq_top-place` | place a level |
 | `make acq_corr-final`, `make acq_top-final` | take a level to GDS through its ECO stage |
-| `make acq_corr-power` | the partition's leakage recovery on its routed database (`flow/acq_corr/power.tcl`) |
 | `make acq_corr-eco`, `make acq_top-eco` | a level's timing ECO on its routed database (`flow/common/eco.tcl`) |
 | `make acq_top-eco-ports` | the top's third ECO round: slew resize and repair to the partitions' port budgets (`flow/acq_top/eco_ports.tcl`) |
 | `make VIEW_STAGE=final acq_corr-views` | the partition's timing views and abstract, one corner a session (`place`, `cts` or `grt` while it is not yet routed) |
