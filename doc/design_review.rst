@@ -237,6 +237,7 @@ The changed plan ran in ``signoff_11`` and ``signoff_12`` and was not adopted, b
 across both levels stayed over 100 ps at SS (103.8 and 107.3 ps). Of the cases above, the
 top's third ECO round found every port budget met at both corners in both runs after its
 repairs (C1, C2), setup at the top and in flat timing passed (C3), each partition's own range
-was reported (C4, C5, C6), and flat timing of the engine's SRAM paths passed (C7, C8). The
-project's own port-budget check, scan shift and four-state simulation had not ended on either
-run, so those coverage entries were not completed.
+was reported (C4, C5, C6), and flat timing of the engine's SRAM paths and of the scan ports
+passed (C7, C8). On ``signoff_12`` the project's own port-budget check passed in all 16
+sessions (both modes and corners, partition and top), so C1 to C3 are covered there. It had
+not ended on ``signoff_11``.

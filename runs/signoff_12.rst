@@ -44,8 +44,8 @@ miss of ``signoff_11`` is gone:
    PASS  clocks       28 of 28 items passed, 140 s
    PASS  lvs          7 of 7 items passed, 450 s
 
-``drc``, ``routing``, ``ir`` and ``mutants`` were still running, so the verdict is not given
-here. The partition's sign-off ran again on the same partition and passed with the figures of
+``ir``, ``routing`` and ``mutants`` passed later. ``drc`` was still running when this record
+was written, so the verdict is not given here. The partition's sign-off ran again on the same partition and passed with the figures of
 ``signoff_11``.
 
 Own checks
@@ -64,7 +64,11 @@ Flat timing passes in ``func`` at both corners and in ``shift`` at SS (setup +5.
    fast top: 2513 pins, 297.5 to 373.1 ps
    PASS skew fast: 75.5 ps (297.5 ps at u_snapshot/word_shift[38]$_DFF_P_/CLK to 373.1 ps), limit 100 ps
 
-The port budgets, scan shift and four-state simulation had not ended.
+Every other own check passes: the port budgets in every mode, corner and placement
+(``port_budgets ... 0 failures`` in all 16 sessions), scan shift through 4 partition and 22 top
+chains of the routed netlists, the four-state simulation of both levels, the SLVT share
+(11.78 %, down from 23.07 % on ``signoff_9`` after the partition's leakage stage), partition
+utilization (53.3 %) and channels (11.21 um).
 
 ==========================================  ==================  ==================  ==================
 Figure                                      Release 2.0         ``signoff_11``      ``signoff_12``

@@ -53,7 +53,8 @@ the port budgets at FF as well as SS and buffers hold endpoints left short.
 | Partition power (sign-off): total; internal, switching, leakage | 54.333; 27.367, 1.703, 1.262 mW (rebuilt, see `signoff_11`) | 54.250; 27.335, 1.740, 1.175 mW | `signoff_11` | met, not released |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks) | `signoff_11`, `signoff_12` | met |
 | Top hold buffers, tree stage + global route | 2,380 + 131 | 1,707 + 73 (`signoff_11`), 1,947 + 96 (`signoff_12`) | tree stage and global route logs | reported, below 2.0 |
-| Top sign-off, slack | passes | passes (36 of 36); drc, routing, ir and mutants had not ended at this commit | `signoff_12` | open |
+| Top sign-off | SIGNOFF PASS | slack 36 of 36 and every other check pass; drc had not ended at this commit | `signoff_12` | open |
+| Own checks other than skew (flat timing, port budgets, scan shift, four-state, SLVT 11.78 %, utilization, channels) | pass | pass | `signoff_12` | met |
 | Skew across both levels, SS and FF | 90.2, 89.5 ps | 103.8, 73.5 ps (`signoff_11`); 107.3, 75.5 ps (`signoff_12`) | `clock_tree.py` | **not met** |
 | Insertion from the PLL pin, SS | 570.2 ps | 542.5 ps | `signoff_12` | met |
 
