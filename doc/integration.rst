@@ -100,12 +100,14 @@ Resets
 
 Every domain has its own active-low reset pin and a two-flop synchronizer inside, and all
 functional flops reset synchronously. A reset is therefore seen only while its clock runs, and
-it must stay low for at least two periods of that clock.
+it must stay low for at least two periods of that clock. ``rst_n`` must stay low for four
+``ref_clk`` periods, so that the PLL has dropped lock before ``rst_n`` rises whenever ``PLL_CTRL``
+held another value.
 
 =========  ====================================  =================
 Reset      Domain                                Minimum low time
 =========  ====================================  =================
-rst_n      core and reference clock              80 ns
+rst_n      core and reference clock              160 ns
 fe_rst_n   capture                               98 ns
 reg_rst_n  register port                         8 ns
 =========  ====================================  =================
@@ -115,8 +117,8 @@ low for their minimum time, and then release them in any order. The block needs 
 because each side of every crossing waits for the other. The core leaves reset three core
 clock edges after ``rst_n`` rises and the PLL has locked, and until then every core register
 access completes with ``reg_err``. The host must therefore poll ``PLL_STATUS`` until ``lock``
-and ``core_ready`` are both 1 before it programs the engine. The same holds after each write of
-``PLL_CTRL``, which resets the core while the PLL locks again.
+and ``core_ready`` are both 1 before it programs the engine. The same holds after each write that
+changes ``PLL_CTRL``, which resets the core while the PLL locks again.
 
 Test mode and scan
 ------------------

@@ -179,7 +179,7 @@ Registers
      - register port
      - RO
      - 0
-     - bit 0 ``lock`` (synchronized into ``reg_clk``), bit 1 ``core_ready`` (core out of reset).
+     - bit 0 ``lock`` (synchronized into ``reg_clk``), bit 1 ``core_ready`` (the core is out of reset and, unless ``test_mode`` is 1, has lock, so core accesses can complete).
    * - 0x010
      - ``CTRL``
      - core
@@ -531,5 +531,5 @@ Reset widths
 ------------
 
 Each reset must stay low for at least this long so that both halves of every crossing see it:
-``rst_n`` 80 ns, ``fe_rst_n`` 98 ns, ``reg_rst_n`` 8 ns. ``irq`` is low while the register port is in
+``rst_n`` 160 ns, ``fe_rst_n`` 98 ns, ``reg_rst_n`` 8 ns. ``irq`` is low while the register port is in
 reset.

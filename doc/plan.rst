@@ -895,13 +895,16 @@ A change of ``PLL_CTRL`` runs as follows.
 #. The PLL samples the value on the next rising edge of ``ref_clk`` and drops ``lock``.
 #. With ``lock`` low the core domain enters reset two ``core_clk`` edges later. Every core
    register returns to its reset value, a running capture or search is lost, and core accesses
-   complete with ``reg_err``.
+   complete with ``reg_err``. Lock is low before the acknowledge reaches the host, so every core
+   access after it completes with ``reg_err`` until ``PLL_STATUS`` shows ``lock`` and
+   ``core_ready`` again.
 #. The PLL raises ``lock`` after 16 reference edges with unchanged settings (640 ns in the
    PLL's simulation model), and the core leaves reset two ``core_clk`` edges later.
 #. The host polls ``PLL_STATUS`` until ``lock`` and ``core_ready`` are both 1, and then
    programs the core registers again.
 
-A write of ``enable`` = 0 stops the core clock. The core domain then stays frozen rather than
+A write of the value ``PLL_CTRL`` already holds leaves lock and the core as they are. A write of
+``enable`` = 0 stops the core clock. The core domain then stays frozen rather than
 reset, but ``lock`` is 0, so the register port answers every core access with ``reg_err`` at once
 and ``PLL_CTRL`` stays reachable. When the PLL is enabled again, the missing lock resets the core
 before it runs.
@@ -938,23 +941,27 @@ the front end, it tells the snapshot, which ends a running capture with ``captur
 =============  ========================================  ========================================
 Reset          In mid-traffic                            First cycle after the reset ends
 =============  ========================================  ========================================
-``rst_n``      The reference and core domains reset,     ``PLL_CTRL`` and core accesses complete
-               ``PLL_CTRL`` and the core registers       with ``reg_err``. The reference domain
-               return to their reset values, and a       is ready after at most three ``ref_clk``
-               running capture or search is lost. A      edges, and the core about three
-               register access in flight to either       ``core_clk`` cycles after lock, which is
-               domain completes, with or without         at once if the PLL settings did not
-               ``reg_err``, and has no effect after the  change. Samples are accepted again about
-               reset. The capture FIFO clears through    six ``fe_clk`` cycles after the core
-               its handshake, and every sample from two  leaves reset.
-               ``core_clk`` edges after ``rst_n`` falls
-               until the handshake ends is dropped.
+``rst_n``      The reference and core domains reset,     ``PLL_CTRL`` accesses complete with
+               ``PLL_CTRL`` and the core registers       ``reg_err``. A core access completes
+               return to their reset values, and a       with ``reg_err``, or normally once the
+               running capture or search is lost. A      core has left reset. The reference
+               register access in flight to either       domain is ready after at most three
+               domain completes, with or without         ``ref_clk`` edges, and the core about
+               ``reg_err``, and has no effect after the  three ``core_clk`` cycles after lock,
+               reset. The capture FIFO clears through    which is at once if the PLL settings did
+               its handshake, and every sample from two  not change. Samples are accepted again
+               ``core_clk`` edges after ``rst_n`` falls  at most six ``fe_clk`` cycles after the
+               until the handshake ends is dropped.      core leaves reset, and a capture started
+                                                         before then begins with the first sample
+                                                         accepted.
 ``fe_rst_n``   The capture side clears its pointer, and  The sample is dropped. Samples are
                the core side clears its own in answer.   accepted again about six ``fe_clk``
                A running capture ends with               cycles after the capture domain leaves
-               ``capture_lost`` and the capture-lost     reset.
-               event. The core and the register port
-               are not affected.
+               ``capture_lost`` and the capture-lost     reset. A capture started while
+               event. The core and the register port     ``fe_rst_n`` is low, or within six
+               are not affected.                         ``fe_clk`` cycles after the capture
+                                                         domain leaves reset, may end at once
+                                                         with ``capture_lost``.
 ``reg_rst_n``  The register port returns to idle with    The access waits for the clear
                ``reg_ack`` and ``irq`` low. An access    handshakes (about 8 ``reg_clk`` cycles
                in flight is not acknowledged, and may    for the core, 6 ``ref_clk`` periods for
@@ -964,7 +971,9 @@ Reset          In mid-traffic                            First cycle after the r
 =============  ========================================  ========================================
 
 The minimum reset widths in the interface document are two periods of each domain's clock,
-because a reset pulse must be seen low on a rising edge of that clock. A shorter ``rst_n`` pulse
+because a reset pulse must be seen low on a rising edge of that clock. ``rst_n`` covers four
+``ref_clk`` periods, so that the PLL has dropped lock before ``rst_n`` rises whenever ``PLL_CTRL``
+held another value. A shorter ``rst_n`` pulse
 resets the core but may miss the reference domain, which then keeps its ``PLL_CTRL`` value.
 
 Test mode and scan
