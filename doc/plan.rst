@@ -784,7 +784,8 @@ direction and data held by the register port, and is answered one core cycle lat
 accesses never meet in the register file. Capture length and search configuration are used
 while their engine runs, so writes to them are refused for that time rather than
 double-buffered. ``STATUS.search_done`` is set by the search-done event and cleared by an
-accepted ``search_start``. The OR of the enabled ``IRQ_STATUS`` bits is registered in the core
+accepted ``search_start``. It reads 1 already in the cycle of the event, in which ``searching``
+falls, so that a ``STATUS`` read after a start always shows one of the two. The OR of the enabled ``IRQ_STATUS`` bits is registered in the core
 and reaches ``irq`` through a synchronizer in ``reg_clk``, three to four ``reg_clk`` cycles late.
 
 Clocks and resets
@@ -857,9 +858,11 @@ Register bridges
 
 The register port answers ``ID`` and ``PLL_STATUS`` itself and sends ``PLL_CTRL`` into
 ``ref_clk`` and every other address into the core's register file, each through a bridge of two
-halves. The address, direction and write data are copied into flops without reset when the
-access starts, and only these copies cross, so a reset of the register port never changes a
-value that a far end may still be reading. The near half raises a request level. The far half
+halves. Each bridge has its own copy of the address, direction and write data, in flops without
+reset, loaded on the edge that raises its request, and only these copies cross. A bridge raises
+its next request only after its far half has launched or refused the last one, so neither a
+reset of the register port nor an access to the other bridge changes a value that a far end may
+still be reading. The near half raises a request level. The far half
 sees it through a synchronizer, starts the access with a one-cycle pulse, and raises its
 acknowledge when the access is complete, holding it until the request falls. The near half takes
 the read data and error only after it has seen the acknowledge, and sends no new request before

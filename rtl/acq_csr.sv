@@ -218,8 +218,12 @@ module acq_csr (
     end
   end
 
-  // search done flag, cleared by the next search
+  // Search done flag, cleared by the next search. The scheduler drops searching on the edge that
+  // raises search_done and the flag follows one edge later, so STATUS also reads the pulse.
   logic search_done_flag;
+  logic search_done_status;
+
+  assign search_done_status = search_done_flag | search_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -280,7 +284,7 @@ module acq_csr (
   always_comb begin
     read_value = 32'd0;
     case (word)
-      ADDR_STATUS: read_value[5:0] = {search_aborted, search_done_flag, searching, capture_lost, captured, capturing};
+      ADDR_STATUS: read_value[5:0] = {search_aborted, search_done_status, searching, capture_lost, captured, capturing};
       ADDR_CAPTURE_WORDS: read_value[9:0] = capture_words;
       ADDR_SEARCH_CFG: read_value[21:0] = {prn, 7'd0, system, 1'b0, block};
       ADDR_B3I_G2: read_value[12:0] = b3i_g2;

@@ -53,9 +53,10 @@ module acq_regport (
   } state_t;
 
   state_t      state;
-  logic        held_we;
-  logic [11:2] held_addr;
-  logic [31:0] held_wdata;
+  logic        core_start;
+  logic        ref_start;
+  logic        ref_we;
+  logic [12:0] ref_wdata;
   logic        core_access;
   logic        ref_access;
   logic        core_done;
@@ -87,13 +88,23 @@ module acq_regport (
   assign local_error = reg_we || word == 10'h003;
   assign local_rdata = word == ADDR_ID ? ID_VALUE : word == ADDR_PLL_STATUS ? {30'd0, core_ready, reg_lock} : 32'd0;
 
-  // Address and data are held in flops without reset, so a reset of the register port never
-  // changes a value that a far end may still be reading.
+  // Each bridge has its own copy of the fields that its far end reads, in flops without reset,
+  // loaded on the edge that raises the bridge's request. The host holds the fields until the
+  // acknowledge, and a bridge raises its next request only after its far end has launched or
+  // refused the last one, so neither a reset of the register port nor an access to the other
+  // bridge changes a value that a far end may still be reading.
   always_ff @(posedge reg_clk) begin
-    if (state == IDLE && reg_req && !is_local) begin
-      held_we <= reg_we;
-      held_addr <= reg_addr;
-      held_wdata <= reg_wdata;
+    if (core_start) begin
+      bus_we <= reg_we;
+      bus_addr <= reg_addr;
+      bus_wdata <= reg_wdata;
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (ref_start) begin
+      ref_we <= reg_we;
+      ref_wdata <= {reg_wdata[15:8], reg_wdata[7:4], reg_wdata[0]};
     end
   end
 
@@ -136,7 +147,7 @@ module acq_regport (
           end
           if (ref_done) begin
             reg_err <= ref_error;
-            reg_rdata <= ref_error | held_we ? 32'd0 : {16'd0, pll_control[12:5], pll_control[4:1], 3'd0, pll_control[0]};
+            reg_rdata <= ref_error | ref_we ? 32'd0 : {16'd0, pll_control[12:5], pll_control[4:1], 3'd0, pll_control[0]};
           end
         end
         default: begin
@@ -158,6 +169,7 @@ module acq_regport (
     .clear_acknowledge_async (core_clear_acknowledge),
     .ready_async             (core_target_ready),
     .request                 (core_request),
+    .start                   (core_start),
     .clear                   (core_clear),
     .done                    (core_done),
     .error                   (core_error),
@@ -176,10 +188,6 @@ module acq_regport (
     .ready             (core_target_ready)
   );
 
-  assign bus_we = held_we;
-  assign bus_addr = held_addr;
-  assign bus_wdata = held_wdata;
-
   // reference bridge
   logic ref_launch;
 
@@ -194,6 +202,7 @@ module acq_regport (
     .clear_acknowledge_async (ref_clear_acknowledge),
     .ready_async             (ref_target_ready),
     .request                 (ref_request),
+    .start                   (ref_start),
     .clear                   (ref_clear),
     .done                    (ref_done),
     .error                   (ref_error),
@@ -215,8 +224,8 @@ module acq_regport (
     .ready             (ref_target_ready)
   );
 
-  assign pll_write = ref_launch & held_we;
-  assign pll_write_data = {held_wdata[15:8], held_wdata[7:4], held_wdata[0]};
+  assign pll_write = ref_launch & ref_we;
+  assign pll_write_data = ref_wdata;
 
   // interrupt
   acq_sync u_irq_sync (

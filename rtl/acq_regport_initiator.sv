@@ -1,6 +1,8 @@
 // Register port end of a register bridge.
 // An access raises the request level and completes when the synchronized acknowledge rises, or
-// with an error when the far domain is not ready. After a reset of the register port the bridge
+// with an error when the far domain is not ready. start is high in the cycle whose edge raises
+// the request, so that the register port copies the access's fields for this far end exactly
+// then. After a reset of the register port the bridge
 // first runs a clear handshake, so no request leaves before the far end has confirmed that it
 // saw the reset and is idle.
 module acq_regport_initiator (
@@ -12,6 +14,7 @@ module acq_regport_initiator (
   input  logic clear_acknowledge_async,
   input  logic ready_async,
   output logic request,
+  output logic start,
   output logic clear,
   output logic done,
   output logic error,
@@ -38,6 +41,7 @@ module acq_regport_initiator (
 
   assign far_ready = ready_seen & far_enabled;
   assign link_idle = !clear & !releasing & !returning & !acknowledge_seen;
+  assign start = rst_n & !request & access & !done & far_ready & link_idle;
 
   // clear handshake
   always_ff @(posedge clk) begin
@@ -74,13 +78,11 @@ module acq_regport_initiator (
           done <= 1'b1;
           error <= !acknowledge_seen;
         end
-      end else if (access & !done) begin
-        if (!far_ready) begin
-          done <= 1'b1;
-          error <= 1'b1;
-        end else if (link_idle) begin
-          request <= 1'b1;
-        end
+      end else if (start) begin
+        request <= 1'b1;
+      end else if (access & !done & !far_ready) begin
+        done <= 1'b1;
+        error <= 1'b1;
       end
     end
   end
