@@ -1730,11 +1730,22 @@ Run                Added checks                                                 
                    in mid-window while the next window's reference is folded and
                    waiting (followed by an exact B = 1 search), and
                    ``search_start`` with ``CODE_START`` at the code period, which
-                   must be refused, and one sample below it, which must start
+                   must be refused, and one sample below it, which must start.
+                   Then, after a fresh power-up, B = 1 searches whose end is
+                   moved one core cycle at a time by ``CODE_START`` across a
+                   ``STATUS`` read at a fixed offset, which must show
+                   ``searching`` or ``search_done``
+``pll``            after a fresh power-up, a ``PLL_CTRL`` read or a write of its   0.2 s
+                   held value cut by an 8.3 to 11 ns ``reg_rst_n`` pulse just
+                   after the reference side took the request, followed at once
+                   by a ``DOPPLER_FIRST`` or ``SEARCH_CFG`` write. ``PLL_CTRL``
+                   must keep its value and lock, and only the written register
+                   may change
 =================  ==============================================================  =========
 
 The wall times are from our own build on a loaded machine, where the twelve runs took 20.6 s
-together. The sign-off bench check took 22.6 s of simulation at the top and 24.8 s through the
+together. With the last two checks, the bench check of ``signoff run --only lock,design,bench``
+took 27 s at the top. The sign-off bench check took 22.6 s of simulation at the top and 24.8 s through the
 partition. With a mutant campaign running beside it, an earlier version of these runs took
 38 s, so the 40 s budget is tight on a busy machine.
 

@@ -1425,6 +1425,95 @@ module acq_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // register port reset during a PLL_CTRL access
+
+  // reg_req rises up to lead_ns before a ref_clk edge, so that the reference side takes the
+  // request on that edge, and reg_rst_n falls delay_ns after it. The cut access may still
+  // complete on the reference side, but only with its own fields. It is a read or a write of
+  // the value already held, so PLL_CTRL and lock must not move, and the core write that follows
+  // at once must change its own register alone.
+  task automatic cut_pll_access(input logic write, input real lead_ns, input real delay_ns, input real width_ns,
+                                input logic [11:0] address, input logic [31:0] previous, input logic [31:0] value);
+    bit acknowledged;
+    logic error;
+    logic [31:0] data;
+    logic [31:0] pll_control;
+    real request_ns;
+    real edge_ns;
+    string kind;
+    string what;
+
+    kind = "read";
+    if (write) begin
+      kind = "write";
+    end
+    reg_write(address, previous);
+    wait_core_ready(10000.0);
+
+    // A request within about three ref_clk periods of the reference bridge's last acknowledge
+    // waits for the bridge, so the cut access starts four periods on.
+    repeat (4) @(posedge ref_clk);
+    #(ref_period_ns - lead_ns);
+    fork
+      reg_access(write, PLL_CTRL, PLL_DEFAULT, data, error, acknowledged);
+      begin
+        @(posedge reg_req);
+        request_ns = $realtime;
+        @(posedge ref_clk);
+        edge_ns = $realtime;
+        #(delay_ns);
+        reg_rst_n = 1'b0;
+        reg_req = 1'b0;
+        access_abandon = 1'b1;
+        #(width_ns);
+        reg_rst_n = 1'b1;
+      end
+    join
+    access_abandon = 1'b0;
+    what = $sformatf("PLL_CTRL %s raised %0.1f ns before a ref_clk edge, reg_rst_n %0.1f ns after it for %0.1f ns",
+                     kind, edge_ns - request_ns, delay_ns, width_ns);
+    expect_true($sformatf("%s: reg_req not 4 to 16 ns before the edge", what),
+                edge_ns - request_ns >= 4.0 && edge_ns - request_ns <= 16.0);
+    expect_true($sformatf("%s: the cut access was acknowledged", what), !acknowledged);
+
+    // first access after the reset
+    reg_access(1'b1, address, value, data, error, acknowledged);
+    expect_true($sformatf("%s: write of 0x%08h to 0x%03h after the reset not accepted", what, value, address),
+                acknowledged && error === 1'b0);
+    repeat (40) @(negedge reg_clk);
+
+    reg_read(PLL_CTRL, pll_control);
+    expect_value($sformatf("%s: PLL_CTRL", what), 64'(pll_control), 64'(PLL_DEFAULT));
+    expect_read(PLL_STATUS, 32'h3, $sformatf("%s: PLL_STATUS", what));
+    expect_read(address, value, $sformatf("%s: register 0x%03h", what, address));
+    if (pll_control !== PLL_DEFAULT) begin
+      reg_write(PLL_CTRL, PLL_DEFAULT);
+    end
+    wait_core_ready(10000.0);
+  endtask
+
+  // A SEARCH_CFG value whose low bits would give the PLL enable with both dividers zero comes
+  // last, because the PLL model reports that setting as an error.
+  task automatic run_pll_port_reset();
+    real delays[$];
+    real widths[$];
+
+    delays = '{0.5, 6.0, 12.0, 18.0, 24.0};
+    widths = '{8.3, 9.6, 11.0};
+    expect_read(PLL_CTRL, PLL_DEFAULT, "PLL_CTRL after reset");
+    for (int write = 0; write < 2; write++) begin
+      foreach (delays[n]) begin
+        cut_pll_access(1'(write), 10.0, delays[n], widths[n % 3], DOPPLER_FIRST, 32'h0, 32'h0000_4021);
+        cut_pll_access(1'(write), 14.0, delays[n], widths[(n + 1) % 3], DOPPLER_FIRST, 32'h0, 32'h0000_4021);
+      end
+    end
+    cut_pll_access(1'b0, 10.0, 12.0, 9.6, SEARCH_CFG, SEARCH_CFG_RESET, 32'h0019_0001);
+    cut_pll_access(1'b1, 14.0, 6.0, 11.0, SEARCH_CFG, SEARCH_CFG_RESET, 32'h0019_0001);
+    reg_write(SEARCH_CFG, SEARCH_CFG_RESET);
+    expect_read(PLL_STATUS, 32'h3, "PLL_STATUS at the end");
+  endtask
+
+  // ------------------------------------------------------------------
   // test mode
 
   // With test_mode high the core runs from ref_clk and takes its reset straight from rst_n,
@@ -1691,6 +1780,165 @@ module acq_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // STATUS at the end of a search
+
+  // A B3I seek jumps eight chips, 16 code samples, a cycle and is on this search's critical
+  // path, so each END_CODE_STEP of CODE_START ends the search one core cycle later.
+  localparam int END_CODE_FIRST = 5600;
+  localparam int END_CODE_STEP = 16;
+  localparam int END_POLL_CYCLES = 16;
+  localparam int END_ROUNDS = 6;
+  localparam logic [31:0] STATUS_SEARCHING = 32'h0A;
+  localparam logic [31:0] STATUS_SEARCH_DONE = 32'h12;
+
+  int end_searches;
+
+  function automatic int end_code_start(input int index);
+    return END_CODE_FIRST + END_CODE_STEP * index;
+  endfunction
+
+  function automatic void check_search_status(input logic [31:0] status, input string what);
+    expect_true($sformatf("%s: STATUS 0x%02h, expected 0x%02h or 0x%02h", what, status, STATUS_SEARCHING,
+                          STATUS_SEARCH_DONE),
+                status === STATUS_SEARCHING || status === STATUS_SEARCH_DONE);
+  endfunction
+
+  // The idle time before search_start grows by one reg_clk cycle from one search to the next,
+  // up to three, which moves the phase of the core clock at the start by a quarter cycle each
+  // time.
+  task automatic start_end_search(input int index, output real request_ns);
+    reg_write(CODE_START_LO, 32'(end_code_start(index)));
+    repeat (8 + end_searches % 4) @(negedge reg_clk);
+    fork
+      reg_write(CTRL, SEARCH_START);
+      begin
+        @(posedge reg_req);
+        request_ns = $realtime;
+      end
+    join
+    end_searches++;
+  endtask
+
+  // STATUS read with reg_req raised exactly cycles reg_clk periods after request_ns
+  task automatic read_status_at(input real request_ns, input int cycles, input string what,
+                                output logic [31:0] status);
+    real due_ns;
+    real raised_ns;
+
+    due_ns = request_ns + cycles * REG_PERIOD_NS;
+    if ($realtime < due_ns - REG_PERIOD_NS) begin
+      #(due_ns - REG_PERIOD_NS / 4.0 - $realtime);
+    end
+    fork
+      reg_read(STATUS, status);
+      begin
+        @(posedge reg_req);
+        raised_ns = $realtime;
+      end
+    join
+    expect_true($sformatf("%s: read raised %0.1f ns after search_start, not %0.1f ns", what, raised_ns - request_ns,
+                          due_ns - request_ns),
+                raised_ns - due_ns < 0.01 && due_ns - raised_ns < 0.01);
+    check_search_status(status, what);
+  endtask
+
+  task automatic finish_end_search(input string what);
+    logic [31:0] status;
+    real start_ns;
+
+    start_ns = $realtime;
+    do begin
+      reg_read(STATUS, status);
+      check_search_status(status, what);
+    end while (status !== STATUS_SEARCH_DONE && $realtime - start_ns < 20000.0);
+    expect_true($sformatf("%s: no search_done within 20 us", what), status === STATUS_SEARCH_DONE);
+  endtask
+
+  // One search with one STATUS read cycles reg_clk periods after search_start. running is set
+  // when that read found the search still running.
+  task automatic search_with_read(input int index, input int cycles, output bit running);
+    logic [31:0] status;
+    real request_ns;
+    string what;
+
+    what = $sformatf("CODE_START %0d, STATUS read %0d reg_clk cycles after search_start", end_code_start(index),
+                     cycles);
+    start_end_search(index, request_ns);
+    read_status_at(request_ns, cycles, what, status);
+    running = status[SEARCHING];
+    finish_end_search(what);
+  endtask
+
+  // STATUS must show searching or search_done in every core cycle after search_start, the
+  // cycle in which searching falls included. A read is taken in a single core cycle, which the
+  // phase of the core clock at search_start moves by up to one cycle, so the end is met in
+  // three steps. Polling gives a read offset past the end, bisection over CODE_START gives the
+  // code start whose end lies within a core cycle of that read, and the three code starts
+  // around it are searched again END_ROUNDS times.
+  task automatic run_search_end();
+    logic [31:0] status;
+    real request_ns;
+    int cycles;
+    int low;
+    int high;
+    int middle;
+    bit running;
+    bit high_seen;
+
+    reg_write(CAPTURE_WORDS, 32'd16);
+    reg_write(IRQ_STATUS, IRQ_ALL);
+    reg_write(CTRL, CAPTURE_START);
+    drive_random_samples(16 * 64);
+    wait_status(32'h3F, 32'h2, 10000.0, "capture of 16 words", status);
+    reg_write(SEARCH_CFG, 32'h001E_0101);
+    reg_write(B3I_G2, 32'h0000_0E08);
+    reg_write(WINDOWS, 32'h1);
+    reg_write(DOPPLER_ROUNDS, 32'h1);
+    reg_write(DOPPLER_FIRST, 32'h9D7F_8D31);
+    reg_write(DOPPLER_SPACING, 32'hFFE2_AACD);
+    end_searches = 0;
+
+    // read offset past the end
+    start_end_search(1, request_ns);
+    cycles = 0;
+    do begin
+      cycles += END_POLL_CYCLES;
+      read_status_at(request_ns, cycles, "STATUS polled during a search", status);
+    end while (status[SEARCHING] && cycles < 5000);
+    finish_end_search("STATUS polled during a search");
+
+    // code start whose end meets the read
+    low = 1;
+    high = low + int'(END_POLL_CYCLES * REG_PERIOD_NS / CORE_PERIOD_NS) + 3;
+    high_seen = 1'b0;
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      search_with_read(middle, cycles, running);
+      if (running) begin
+        high = middle;
+        high_seen = 1'b1;
+      end else begin
+        low = middle;
+      end
+    end
+    if (!high_seen) begin
+      search_with_read(high, cycles, running);
+      expect_true($sformatf("search with CODE_START %0d ended before a read %0d reg_clk cycles after its start",
+                            end_code_start(high), cycles), running);
+    end
+
+    // every phase of the end
+    for (int round = 0; round < END_ROUNDS; round++) begin
+      for (int index = low - 1; index <= low + 1; index++) begin
+        search_with_read(index, cycles, running);
+      end
+    end
+    $display("search_end: %0d searches, STATUS read %0d reg_clk cycles after search_start, end met at CODE_START %0d",
+             end_searches, cycles, end_code_start(low));
+    expect_read(RESULT_COUNT, 32'(4 * end_searches), "RESULT_COUNT after the searches");
+  endtask
+
+  // ------------------------------------------------------------------
   // main
 
   initial begin
@@ -1786,6 +2034,8 @@ module acq_tb;
     wait (run_started);
     if (test_name == "pll") begin
       run_pll();
+      power_up();
+      run_pll_port_reset();
       run_finished = 1'b1;
     end
   end
@@ -1802,6 +2052,8 @@ module acq_tb;
     wait (run_started);
     if (test_name == "conflicts") begin
       run_conflicts();
+      power_up();
+      run_search_end();
       run_finished = 1'b1;
     end
   end
