@@ -151,9 +151,10 @@ rm -rf $(eco_round2) && mkdir -p $(eco_round2)
 	  $(call orfs,acq_top) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_report.tcl RUN_LOG_NAME_STEM=5_4_eco_round2_after
 endef
 
-# A third round of the top, from the second round's result and extraction. flow/acq_top/eco_ports.tcl
-# sizes up the drivers of nets still over the slew limit, repairs the top against the
-# partitions' port budgets at the slow corner and routes the changed nets.
+# A third round of the top, from the second round's result and extraction, which stay in their
+# own folder, so that the round can run again. flow/acq_top/eco_ports.tcl sizes up the drivers of
+# nets still over the slew limit, repairs the top against the partitions' port budgets at the
+# slow corner and its own input ports at the flat timing's reference, and routes the changed nets.
 eco_round3 = $(call results,acq_top)/eco_round3
 $(eval $(call hash_rule,acq_top,eco_ports,flow/acq_top/eco_ports.tcl $(eco_scripts) scripts/port_budgets.tcl constraints/acq_corr.sdc,$(eco_margins)))
 .PHONY: acq_top-eco-ports
@@ -165,7 +166,7 @@ $(BUILD)/acq_top/stamps/eco_ports.done: $(BUILD)/acq_top/stamps/eco.done $(BUILD
 	  BUDGET_PARTITION_NETLIST=$(call results,acq_corr)/6_final.v BUDGET_PARTITION_SPEF=$(call results,acq_corr)/6_final.spef \
 	  sta -no_splash -exit scripts/port_budgets.tcl > $(eco_round3)/budgets/partition.log 2>&1 \
 	  || { tail -5 $(eco_round3)/budgets/partition.log; exit 1; }
-	cp $(call results,acq_top)/5_route.odb $(eco_round3)/5_route_pre_eco.odb
+	cp $(eco_round2)/5_route.odb $(eco_round3)/5_route_pre_eco.odb
 	cp $(call results,acq_top)/5_route.sdc $(eco_round3)/5_route.sdc
 	$(eco_margins) ECO_SPEF=$(call results,acq_top)/5_4_eco_round2.spef ECO_BUDGETS=$(eco_round3)/budgets/partition.tsv \
 	  $(call orfs,acq_top) RESULTS_DIR=$(eco_round3) run RUN_SCRIPT=$(CURDIR)/flow/acq_top/eco_ports.tcl RUN_LOG_NAME_STEM=5_4_eco_ports

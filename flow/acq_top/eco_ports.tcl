@@ -238,6 +238,42 @@ proc budget_slacks {assigned label} {
 }
 budget_slacks $assigned before
 
+# Own input ports at the flat reference
+# Flat timing counts the top's port delays from the register nearest the mean arrival of all
+# registers. Most of them are the partitions', which the tree reaches earlier than the top's
+# own, so a port launches earlier there than in the top alone, and scan_in[18] missed hold by
+# 13.4 ps in flat timing while the top passed alone (runs/signoff_13.rst). Each core clock input
+# port gets its minimum delay lowered by that lead for the hold repair below. The partitions'
+# registers are placed at each clock pin's early arrival plus the views' mean latency, scaled
+# as the early arrival is.
+set flat_reference ""
+foreach instance {u_corr0 u_corr1 u_corr2 u_corr3} {
+  set clock_pin [get_pins $instance/clk]
+  set early [lindex [slow_times $clock_pin min rise] 0]
+  set late [lindex [slow_times $clock_pin max rise] 0]
+  set registers [expr {$early + $latency * 2 * $early / ($early + $late)}]
+  if {$flat_reference eq "" || $registers < $flat_reference} { set flat_reference $registers }
+}
+set sdc_file [open $::env(RESULTS_DIR)/5_route.sdc]
+set sdc_text [read $sdc_file]
+close $sdc_file
+set lowered 0
+foreach line [split $sdc_text \n] {
+  if {![regexp {^set_input_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -min -add_delay -reference_pin \[get_pins \{(\S+)\}\] \[get_ports \{(\S+)\}\]$} \
+        $line -> delay clock reference port]} continue
+  if {$clock ne $clock_name} continue
+  set launch [lindex [slow_times [get_pins $reference] min rise] 0]
+  if {$launch eq ""} continue
+  set launch [expr {$launch + $delay}]
+  set lead [expr {$launch - $flat_reference}]
+  if {$lead <= 0} continue
+  set_input_delay -clock [get_clocks $clock] -min -add_delay -reference_pin [get_pins $reference] \
+    [expr {$delay - $lead}] [get_ports $port]
+  puts [format "eco: %s launches at %.1f ps, %.1f ps after the partitions' registers" $port $launch $lead]
+  incr lowered
+}
+puts "eco: $lowered input ports at the flat reference"
+
 # Nets that the repairs make get the global route's estimate, which must follow the resizing
 # above (EST-0104). The other nets keep their extraction.
 estimate_parasitics -global_routing
