@@ -63,7 +63,7 @@ reason = "read data and error are held by the target until its acknowledge has c
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regport.bus_addr", "u_regport.bus_wdata", "u_regport.bus_we", "u_regport.ref_wdata", "u_regport.ref_we"]
+from = ["u_regport.bus_addr", "u_regport.bus_wdata", "u_regport.bus_we", "u_regport.pll_write_data", "u_regport.ref_we"]
 reason = "each bridge's copy of address, write data and direction loads on the reg_clk edge that raises its request and loads again only with the bridge's next request, which waits until the far end has launched or refused the last one, even across a reset of the register port; the far end samples the copy only after the synchronized request"
 
 [[crossing]]
