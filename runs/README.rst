@@ -502,3 +502,19 @@ level (``make pictures``).
      - 0
      - LVS clean; DRC had not ended when recorded
      - not recorded
+   * - ``signoff_13``, first run
+     - ``make signoff`` at ``518415d`` with the register port and ``STATUS`` mends, partition built at ``bf99ee3``; flat timing fails hold at SS on ``scan_in[18]``, stopped in the top's sign-off
+     - +11.0 ps (flat)
+     - 0 ps
+     - -13.4 ps (SS, flat)
+     - 0
+     - not reached
+     - not recorded
+   * - ``signoff_13``
+     - third ECO round repairs the top's input ports at the flat reference (``fc72363``), top sign-off alone at ``241c8db``; SIGNOFF PASS at both levels, every own check passes
+     - +11.1 ps (top), +11.0 ps (flat)
+     - 0 ps
+     - +8.5 ps (FF, top), +7.0 ps (FF, flat)
+     - 0
+     - DRC and LVS clean, router 0 at the top
+     - top cells 2,589 um2, partition 7,093.8 um2

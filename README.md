@@ -26,19 +26,30 @@ buffers fed from higher taps, and `runs/acq_corr_final.png` the routed partition
 
 ## Status
 
-**The design of release 2.0 is signed off.** `make signoff` from a clean checkout at commit
-`2b8c945` (`runs/signoff_9.rst`) gives **SIGNOFF PASS for the partition** (29 checks) and **SIGNOFF PASS
-for the top** (30 checks), and every own check passes: flat timing of both levels, insertion
-delay and skew across both levels, the partition port budgets, scan shift, the four-state
-simulation, SLVT share, utilization and channels. The run stopped with its session during the
-top's sign-off. `make signoff` was then run again on the same build at `c65764f`, whose
-changes since `2b8c945` are CI targets and documents only, so no stage ran again and only the
-two sign-off runs and the own checks ran. `make handoff` on that build passes its GDS check.
-Release 2.0 is commit `7c17fe4`, and the table below gives its figures.
+**The design at commit `241c8db` is signed off** (`runs/signoff_13.rst`). It is release 2.0's
+design and flow with two mends of the top's RTL: each register bridge keeps its own copy of the
+fields its far end reads, so a `reg_rst_n` pulse during a `PLL_CTRL` access can no longer let
+the next access reprogram the PLL, and `STATUS` shows `search_done` from the cycle in which
+`searching` falls. The top bench checks both in its `pll` and `conflicts` runs. The change was
+laid out by a new run of the flow, not by an ECO patch, so `eco/` holds nothing.
+**The partition gives SIGNOFF PASS** (28 checks, its layout and figures are release 2.0's),
+**the top gives SIGNOFF PASS** (29 checks), and every own check passes: flat timing of both
+levels, insertion delay and skew across both levels, the partition port budgets in all eight
+sessions, scan shift, the four-state simulation, SLVT share, utilization and channels.
 
-**Release 2.1 was not reached, and the flow at the current commit is again that of release
-2.0.** Only documents, the layout picture script, the skew report's detail and the
-`SIGNOFF_ARGS` of `make signoff` differ from the flow of `7c17fe4`. The 2.1 candidate's flow
+This is not one clean run of one commit. On a new machine with an empty `build/`, the
+partition was built at `bf99ee3`, whose partition inputs are those of `241c8db`. `make signoff
+SIGNOFF_ARGS=--record` ran at `518415d` (flat timing then failed hold at SS on `scan_in[18]`), at
+`fc72363` after the top's third ECO round was mended, giving the partition's sign-off and every
+own check, and the top's sign-off ran alone at `241c8db`, whose only change is a waiver name in
+`signoff/acq_top.toml`. No stage ran again between the last two. `runs/signoff.csv` holds the
+figures of the last partition and top sign-off runs.
+
+Release 2.0 (`7c17fe4`, `runs/signoff_9.rst`) was the signed-off design before this change.
+
+**Release 2.1 was not reached, and the flow at the current commit is that of release 2.0**,
+with the third ECO round's repair of the top's own input ports described in
+`runs/signoff_13.rst`. The 2.1 candidate's flow
 is that of commit `3134dac`, with the partition's clock plan
 (`flow/acq_corr/clock_plan.tcl`: SRAM clock buffers fed through a BUFx4 at a higher tap, scan
 chains ordered by clock leaf), its leakage stage (`flow/acq_corr/power.tcl`), the latency
@@ -68,41 +79,61 @@ than that. The records are `runs/signoff_10.rst`, `runs/signoff_11.rst` and
 `runs/signoff_12.rst`. `signoff_11` and `signoff_12` ran on one build in three legs
 (`b620d75`, resumed at `c2a493d` and `3134dac`), not as a clean run of one commit.
 
-The table below gives release 2.0's figures, each with its run. The RTL is frozen at `52a5431`, with one change since: the
-partitions' unread `st_idle` output was removed (commit `29f6697`).
+The table below gives the signed-off figures, each with its run. The RTL is frozen at `52a5431`,
+with two changes since: the partitions' unread `st_idle` output was removed (commit
+`29f6697`), and the register port and `STATUS` mends above (commit `23710de`).
 
 | Target | Requirement | Measured | From | Status |
 |---|---|---|---|---|
 | Cycles per hypothesis | at most 6,500 | 5,563 | bench run `workload`, `FIGURE hypothesis_cycles` | met |
 | Cycles across a window change | recorded (review R3) | 7,068 | bench run `workload` | recorded |
 | Partition cells | 26,000 planned | 52,322 | partition sign-off, size | estimate corrected |
-| Top's own cells | 15,000 planned | 15,957 | top sign-off, size | near plan |
-| Partition setup and hold, SS and FF, extracted | at least 0 | setup +16.8 ps (SS), hold +7.0 ps (FF) | partition sign-off, slack (`signoff_9`) | met |
-| Top setup and hold, partitions by their views, `func` and `shift` | at least 0 | setup +10.5 ps (SS), hold +7.6 ps (FF); every item passes | top sign-off, slack (`signoff_9`) | met |
-| Flat timing, both levels | at least 0 | setup +10.5 ps (`func` SS), hold +7.0 ps (`func` FF), +14.5 ps (`func` SS), +24.5 ps (`shift` SS), +7.0 ps (`shift` FF) | `flat_timing.tcl` (`signoff_9`) | met |
-| Insertion delay | at most 595 ps | 570.2 ps at SS, 404.0 ps at FF | `clock_tree.py` (`signoff_9`) | met |
-| Skew across both levels | at most 100 ps | 90.2 ps at SS, 89.5 ps at FF (122.0 and 134.9 ps on `top_route_6`) | `clock_tree.py` (`signoff_9`) | met |
-| Clocks (slew, port skew) | sign-off's limits | both levels pass; clock slew at most 25.2 ps in the partition and 37.7 ps at the top (TT, limit 60), every port skew item passes | sign-off, clocks (`signoff_9`) | met |
-| SLVT share | at most 35 % | 23.07 % | `slvt_share.tcl` on both routed levels (`signoff_9`) | met |
-| Partition utilization | 54 % | 53.6 % | `utilization.tcl` (`signoff_9`) | met |
-| Top outline, channels | 1.25:1, at most 12 um | 1.250:1, widest 11.21 um (PLL to `u_corr2`) | `utilization.tcl`, `check_floorplan.tcl` (`signoff_9`) | met |
-| Static IR drop, partition | 1 % of the 3 % | VDD 0.31 %, VSS 0.28 % | partition sign-off, ir (`signoff_9`) | met |
-| Static IR drop, top | 2 % per rail and on `VDD_PLL` | VDD 1.61 %, VSS 1.59 %, `VDD_PLL` 0.65 % at 265.8 mW; with the partition's 0.31 %, at most 1.92 % per core rail against 3 % | top sign-off, ir (`signoff_9`) | met |
-| Electrical (slew, capacitance, port buffers) | sign-off's limits | both levels pass; worst slew at the top 314.4 ps at SS (limit 320 ps), after the third ECO round sized `place4896` up from 321.1 ps (`signoff_7`) | sign-off, electrical (`signoff_9`) | met |
-| Routing | no marker | sign-off's rule check passes at both levels; the partition's router left 46 markers of its own rules after the ECO (`signoff_9`), where sign-off's routing, DRC and LVS find nothing; top router: none | sign-off, routing | met |
-| DRC, LVS | clean | both levels: DRC finds nothing outside the rules that stock blocks break too, LVS clean | sign-off, drc and lvs (`acq_top_drc6`, `acq_top_route6`) | met |
-| Coverage | 90 % lines and branches | top 99.2 % and 98.9 % (`acq_top_src4`), partition 99.6 % and 99.4 % | sign-off, coverage | met |
-| Mutants | 85 % and 70 % | top 28 of 30 and 19 of 20 (`acq_top_src4`), partition 29 of 30 and 18 of 20 | sign-off, mutants | met |
-| Gate-level simulation | bench passes | both levels, 24 of 24 | sign-off, gatesim | met |
-| Scan shift, routed netlists | every chain passes | partition 4 of 4, top 22 of 22 | `scan_shift.py --stage 6_final` (`signoff_9`) | met |
-| Four-state simulation | no unknown control output after reset | both levels pass | `make xstate` (`signoff_9`) | met |
-| Partition port budgets | every port of every instance within its budget | every session passes; worst hold +8.0 ps (`u_corr3` `res_peak1[27]`, SS `func`), `u_corr3` `rst_n` setup +40.3 ps; `signoff_7`: hold -20.2 ps and setup -11.0 ps at SS | `make port-budgets` (`signoff_9`) | met |
+| Top's own cells | 15,000 planned | 15,883 | top sign-off, size (`signoff_13`) | near plan |
+| Partition setup and hold, SS and FF, extracted | at least 0 | setup +16.8 ps (SS), hold +7.0 ps (FF) | partition sign-off, slack (`signoff_13`, as `signoff_9`) | met |
+| Top setup and hold, partitions by their views, `func` and `shift` | at least 0 | setup +11.1 ps (SS), hold +8.5 ps (FF); every item passes | top sign-off, slack (`signoff_13`) | met |
+| Flat timing, both levels | at least 0 | setup +11.0 ps (`func` SS), hold +7.0 ps (`func` FF), +24.0 ps (`func` SS), +27.2 ps (`shift` SS), +7.0 ps (`shift` FF) | `flat_timing.tcl` (`signoff_13`) | met |
+| Insertion delay | at most 595 ps | 556.8 ps at SS, 406.8 ps at FF | `clock_tree.py` (`signoff_13`) | met |
+| Skew across both levels | at most 100 ps | 77.1 ps at SS, 96.0 ps at FF (release 2.0: 90.2 and 89.5 ps) | `clock_tree.py` (`signoff_13`) | met |
+| Clocks (slew, port skew) | sign-off's limits | both levels pass; clock slew at most 25.2 ps in the partition and 30.3 ps at the top (TT, limit 60), every port skew item passes | sign-off, clocks (`signoff_13`) | met |
+| SLVT share | at most 35 % | 23.13 % | `slvt_share.tcl` on both routed levels (`signoff_13`) | met |
+| Partition utilization | 54 % | 53.6 % | `utilization.tcl` (`signoff_13`) | met |
+| Top outline, channels | 1.25:1, at most 12 um | 1.250:1, widest 11.21 um (PLL to `u_corr2`) | `utilization.tcl`, `check_floorplan.tcl` (`signoff_13`) | met |
+| Static IR drop, partition | 1 % of the 3 % | VDD 0.31 %, VSS 0.28 % | partition sign-off, ir (`signoff_13`, as `signoff_9`) | met |
+| Static IR drop, top | 2 % per rail and on `VDD_PLL` | VDD 1.61 %, VSS 1.59 %, `VDD_PLL` 0.65 % at 265.4 mW; with the partition's 0.31 %, at most 1.92 % per core rail against 3 % | top sign-off, ir (`signoff_13`) | met |
+| Electrical (slew, capacitance, port buffers) | sign-off's limits | both levels pass; worst slew at the top 319.9 ps at SS on `place4933/Y` (limit 320 ps), which the third ECO round's slew margin of 10 % did not reach | sign-off, electrical (`signoff_13`) | met |
+| Routing | no marker | sign-off's rule check passes at both levels; the partition's router left 46 markers of its own rules after the ECO (`signoff_9`, the same partition as `signoff_13`), where sign-off's routing, DRC and LVS find nothing; top router: none | sign-off, routing | met |
+| DRC, LVS | clean | both levels: DRC finds nothing outside the rules that stock blocks break too, LVS clean | sign-off, drc and lvs (`signoff_13`) | met |
+| Coverage | 90 % lines and branches | top 99.2 % and 98.9 % (`signoff_13`), partition 99.6 % and 99.4 % | sign-off, coverage | met |
+| Mutants | 85 % and 70 % | top 28 of 30 and 19 of 20 (`signoff_13`), partition 29 of 30 and 18 of 20 | sign-off, mutants | met |
+| Gate-level simulation | bench passes | both levels, 24 of 24 (`signoff_13`) | sign-off, gatesim | met |
+| Scan shift, routed netlists | every chain passes | partition 4 of 4, top 22 of 22 | `scan_shift.py --stage 6_final` (`signoff_13`) | met |
+| Four-state simulation | no unknown control output after reset | both levels pass | `make xstate` (`signoff_13`) | met |
+| Partition port budgets | every port of every instance within its budget | every session passes; worst hold +8.4 ps (`u_corr0` `st_ref_free`, SS `func`), worst setup +18.3 ps (`u_corr1` `cmd_block[5]`, SS `func`) | `make port-budgets` (`signoff_13`) | met |
 
 Closed by `signoff_8`: the top's slew miss, the port budgets at SS and the doubled shapes in
 the assembled GDS (`runs/signoff_8.rst`). Closed by `signoff_9`: a clean `make signoff` at one
-commit that passes at both levels. `signoff/pending` is empty.
+commit that passes at both levels. Closed by `signoff_13`: the register port's fault after a
+`reg_rst_n` pulse during a `PLL_CTRL` access, the `STATUS` cycle with neither `searching` nor
+`search_done`, and the flat-timing hold miss at `scan_in[18]` that the new top first had.
+`signoff/pending` is empty.
 
 Open, and weaknesses found along the way:
+
+- Two figures of `signoff_13` are close to their limits: the skew at FF is 96.0 ps against
+  100 ps, with a snapshot register as its earliest pin, and the top's worst slew is 319.9 ps
+  against 320 ps at `place4933/Y`.
+- The third ECO round places the partitions' registers for the top's input ports by an
+  estimate (each partition clock pin's early arrival plus the views' mean latency, scaled),
+  12.7 ps before the register that flat timing chose on `signoff_13`. It reads the port delays
+  from the flow's written SDC, and a line in another form is not lowered, which the round's
+  count of ports (21) and flat timing would show.
+- The `conflicts` run meets the end of a search at a fixed read offset in every core cycle with
+  high probability, not with certainty: a read lands on one of two neighbouring core cycles
+  depending on the core clock's phase at the start, which the bench cannot see. It relies on
+  each step of `CODE_START` moving the end by one core cycle, which holds for this RTL from
+  about 4,200 up. In 60 runs on the faulty RTL with varied starts, every run caught 4 to 9 bad
+  reads. The `pll` run cannot see at the ports that the reference side took the cut request,
+  and an illegal PLL setting shows only as the PLL model's error, which stops the run.
 
 - The skew across both levels is the 2.1 job's open item. A further attempt needs the legs'
   routing held (fixed layers, or the spine aimed again after global route with the legs
