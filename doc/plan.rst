@@ -1379,6 +1379,16 @@ are unchanged by this, so the budgets and the top's own timing are each still ch
 own. On ``signoff_8`` this cost 207 cells, almost all hold buffers on result and status
 paths into the spine, and the worst budget margin went from -20.2 ps to +8.0 ps.
 
+Before its hold repair, the third round also lowers the minimum delay of each of the top's own
+core clock input ports by the lead of its launch over the partitions' registers. Flat timing
+counts a port's delay from the register nearest the mean arrival of all registers, which is a
+partition register, while the top alone counts it from one of its own, later in the tree. On
+``signoff_13`` a scan input whose first flop sits at the end of the spine's delay line missed
+hold by 13.4 ps in flat timing that way, and passed in the top alone. The round takes the
+partitions' registers at each clock pin's early arrival plus the views' mean latency, scaled as
+the early arrival is. It starts from the second round's result, kept in that round's folder, so
+it can run again.
+
 Scan
 ~~~~
 
