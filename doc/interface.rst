@@ -138,8 +138,9 @@ The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stab
 them until ``reg_ack`` is seen. ``reg_ack`` is high for exactly one ``reg_clk`` cycle, and
 ``reg_req`` must be low for at least one cycle before the next access. A write is complete
 when it is acknowledged. A register in the core domain is reached through a four-phase
-handshake, so an access takes 5 to 7 ``reg_clk`` cycles. A PLL control register is
-in the reference clock domain and takes three to five ``ref_clk`` periods (120 to 200 ns).
+handshake, so an access takes 5 to 7 ``reg_clk`` cycles, and up to 8 with a core clock below
+0.625 GHz. A PLL control register is in the reference clock domain and takes three to five
+``ref_clk`` periods (120 to 200 ns).
 
 An access completes with ``reg_err`` and has no effect when
 
@@ -148,7 +149,8 @@ An access completes with ``reg_err`` and has no effect when
 * the address is not in the map, or
 * a command conflicts with the state of the engine, or a value is out of range (see Conflicts).
 
-Reads of unmapped bits return zero. Writes to read-only registers complete with ``reg_err``.
+Reads of unmapped bits return zero. Writes ignore unmapped bits, and a range check applies to the
+field. Writes to read-only registers complete with ``reg_err``.
 
 Registers
 ---------
@@ -470,7 +472,7 @@ engine or a value is out of range.
      - ``CODE_START`` at or above the code period in samples (12,374,208,000,000 for GPS,
        20,460 for B3I)
      - ``reg_err``, no search starts
-   * - ``CTRL`` write with more than one bit set
+   * - ``CTRL`` write with more than one of bits 2:0 set
      - always
      - ``reg_err``, no command
    * - ``CTRL`` write with ``search_abort``

@@ -710,7 +710,9 @@ window without a round sent is drained (its beats are taken and dropped), and an
 next window start is abandoned. A search ends when all rounds have been sent or an abort is
 pending, the reference logic is idle, no round is being sent or streamed and no reserved entry
 remains. ``searching`` then falls and ``search_done`` pulses, for an aborted search too, and
-``search_aborted`` is set if the search was aborted and stays set until the next ``search_start``.
+``search_aborted`` is set by a ``search_abort`` accepted while searching, also after the last round
+was sent. One that meets the end of the search may leave it clear. The bit stays set until the next
+``search_start``.
 
 Result ring
 ~~~~~~~~~~~
