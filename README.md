@@ -43,7 +43,8 @@ SIGNOFF_ARGS=--record` ran at `518415d` (flat timing then failed hold at SS on `
 `fc72363` after the top's third ECO round was mended, giving the partition's sign-off and every
 own check, and the top's sign-off ran alone at `241c8db`, whose only change is a waiver name in
 `signoff/acq_top.toml`. No stage ran again between the last two. `runs/signoff.csv` holds the
-figures of the last partition and top sign-off runs.
+figures of the last partition and top sign-off runs. The commits after `241c8db` change
+documents and records only, so these figures hold for the current commit's design.
 
 Release 2.0 (`7c17fe4`, `runs/signoff_9.rst`) was the signed-off design before this change.
 
